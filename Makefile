@@ -35,7 +35,7 @@ bench:
 
 # Bench, mutants and coverage as CI runs them
 function:
-	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(THREADS)
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # Constraints and taps on the placed database
 early: place

@@ -18,7 +18,7 @@ FLOW_ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: synth floorplan place check-floorplan FORCE
+.PHONY: synth floorplan place check-floorplan scan-stitch cts grt route final FORCE
 
 # Content stamps
 # A fresh checkout gives every file a new date, so each stage waits on a stamp that is rewritten only when
@@ -28,6 +28,10 @@ FLOW_STAMP_synth = $(FLOW_RTL) $(FLOW_SOURCE)/config.mk
 FLOW_STAMP_floorplan = $(FLOW_SDC) $(FLOW_FLOORPLAN_SCRIPTS)
 FLOW_STAMP_place = $(FLOW_SOURCE)/place.tcl
 FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
+FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
+FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
+
+FLOW_STAMP_final = $(FLOW_SOURCE)/final.tcl
 
 $(FLOW_STAMPS)/%.sha: FORCE
 	@mkdir -p $(FLOW_STAMPS)
@@ -77,3 +81,44 @@ $(FLOW_BUILD)/place.checked: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/check.sh
 check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	FLOW_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_SOURCE)/config.mk \
 	  openroad -no_init -no_splash -exit $(FLOW_SOURCE)/check_floorplan.tcl
+
+# Scan chains
+# The stitched database starts a flow variant of its own, so that the placement stays as ORFS left it.
+FLOW_SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/scan
+FLOW_SCAN_BUILD   = $(FLOW_BUILD)/scan
+
+scan-stitch: $(FLOW_SCAN_RESULTS)/3_place.odb
+
+$(FLOW_SCAN_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/scan.sha
+	mkdir -p $(FLOW_SCAN_RESULTS) $(FLOW_SCAN_BUILD)
+	SCAN_INPUT_DB=$(FLOW_RESULTS)/3_place.odb SCAN_OUTPUT_DIR=$(FLOW_SCAN_BUILD) \
+	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(FLOW_SOURCE)/scan_stitch.tcl \
+	  > $(FLOW_SCAN_BUILD)/stitch.log 2>&1 || { tail -20 $(FLOW_SCAN_BUILD)/stitch.log; exit 1; }
+	grep -E '^(total|Scan stitch)' $(FLOW_SCAN_BUILD)/stitch.log
+	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_SCAN_RESULTS)/3_place.sdc
+	cp $(FLOW_SCAN_BUILD)/scan_stitched.odb $@
+
+# Clock tree, routing and finishing
+# Repair after the tree loads SS alone, because the offset schedule reads arrivals at one corner. From
+# global routing on, repair sees SS and FF together, so hold is also mended at the fast corner.
+FLOW_ORFS_ROUTE = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_SOURCE)/config_route.mk FLOW_VARIANT=scan WORK_HOME=$(FLOW_BUILD) \
+	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES='$(FLOW_RTL)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
+FLOW_CORNERS = CORNERS='slow fast'
+
+cts: $(FLOW_SCAN_RESULTS)/4_cts.odb
+grt: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
+route: $(FLOW_SCAN_RESULTS)/5_route.odb
+final: $(FLOW_SCAN_RESULTS)/6_final.gds
+
+$(FLOW_SCAN_RESULTS)/4_cts.odb: $(FLOW_SCAN_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/floorplan.sha
+	$(FLOW_ORFS_ROUTE) do-cts
+
+$(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb
+	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-grt
+
+$(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
+	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_SCAN_RESULTS)/6_final.gds: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
+	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-finish do-gds

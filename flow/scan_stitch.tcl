@@ -139,7 +139,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # Chain ends off synchroniser first stages
 # A flop whose data comes from another domain, within a few gates of its D pin, is taken as a first stage.
-# Such a flop at a chain end is swapped with the nearest earlier flop of the same domain that is not one.
+# Such a flop at a chain end, or ahead of a lockup latch where the chain changes domain, is swapped with
+# the nearest earlier flop of the same domain that is not one.
 proc receives_crossing {inst} {
   set own $::scan_domain($inst)
   if {[string match *sync*.meta* [$inst getName]]} {
@@ -178,24 +179,32 @@ set moved_ends 0
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lindex $chains $k]
   set last [expr {[llength $chain] - 1}]
-  set end [lindex $chain $last]
-  if {![receives_crossing $end]} continue
-  set swapped 0
-  for {set i [expr {$last - 1}]} {$i >= 0} {incr i -1} {
-    set candidate [lindex $chain $i]
-    if {$::scan_domain($candidate) eq $::scan_domain($end) && ![receives_crossing $candidate]} {
-      lset chain $i $end
-      lset chain $last $candidate
-      set swapped 1
-      break
+  for {set position 0} {$position <= $last} {incr position} {
+    set end [lindex $chain $position]
+    if {$position < $last && $::scan_domain([lindex $chain [expr {$position + 1}]]) eq $::scan_domain($end)} {
+      continue
     }
+    if {![receives_crossing $end]} continue
+    set swapped 0
+    for {set i [expr {$position - 1}]} {$i >= 0} {incr i -1} {
+      set candidate [lindex $chain $i]
+      if {$::scan_domain($candidate) ne $::scan_domain($end)} {
+        break
+      }
+      if {![receives_crossing $candidate]} {
+        lset chain $i $end
+        lset chain $position $candidate
+        set swapped 1
+        break
+      }
+    }
+    if {!$swapped} {
+      error "chain $k leaves its domain at [$end getName], a synchroniser first stage, with no flop to swap"
+    }
+    puts "  chain $k: [$end getName] at position $position swapped with [$candidate getName]"
+    incr moved_ends
   }
-  if {!$swapped} {
-    error "chain $k ends on [$end getName], a synchroniser first stage, and has no flop to swap it with"
-  }
-  puts "  chain $k: end [$end getName] swapped with [$candidate getName]"
   lset chains $k $chain
-  incr moved_ends
 }
 
 # Scan-out ties
@@ -306,7 +315,7 @@ foreach row $table {
   incr lockups $latches
 }
 puts [format "total  %-7d %-24s %-8d %.0f" [llength $flops] "" $lockups $wire]
-puts "Scan stitch: $chain_count chains, $lockups lockup latches, $moved_ends chain ends moved off first stages,\
+puts "Scan stitch: $chain_count chains, $lockups lockup latches, $moved_ends domain ends moved off first stages,\
   [llength $excluded] flops left out, [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
 
 # Results

@@ -1,10 +1,15 @@
 include = "signoff/adige_lmon.limits.toml"
 design = "design.json"
 
+# The layout is the scan variant of the flow, whose stages start from the stitched placement.
+# -D stage=4_cts reads an earlier database while working.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/results/asap7/adige_lmon/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/adige_lmon/base/6_final.odb"
-gds = "build/flow/results/asap7/adige_lmon/base/6_final.gds"
+odb = "build/flow/results/asap7/adige_lmon/scan/$stage.odb"
+gds = "build/flow/results/asap7/adige_lmon/scan/6_final.gds"
 
 # Modes
 [[mode]]
@@ -14,6 +19,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan
+# Chains are stitched into the placed database, so the netlist's flops gain scan inputs and the scan
+# ports their connections. Functional comparison holds the enable low.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement by the project's own script"
+
+# A chain that passes from one clock domain into another does so through a lockup latch.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a chain changes clock domain"
 
 # The kit's fakeregfile models have the wrong ports, so the project's own stand in
 [[macro]]
@@ -50,3 +70,30 @@ output_ns = [0.0, 2.0]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# AHB-Lite inputs that a slave without protection, bursts or locking never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_hmastlock", "ahb_htrans[0]"]
+reason = "the slave answers every transfer alike, so burst type, protection, lock and SEQ against NONSEQ are not used"
+
+# Crossings
+# Toggles, reset spans and status levels each pass through a two-flop lmon_sync.
+[[crossing]]
+scheme = "synchroniser"
+from = ["control.*_crossing.request_toggle", "control.*_crossing.ack_toggle", "control.tick_crossing.event_toggle",
+  "control.*_reset_delay.rst_span", "control.*_crossing.src_span_synchroniser.q",
+  "control.*_crossing.dst_span_synchroniser.q", "deskew.aligned", "g_lane*.lane.lane_locked"]
+reason = "request and acknowledge toggles, each domain's reset span and the STATUS levels, each into a two-flop synchroniser"
+
+# Request and response words are held from before their toggle until the acknowledge returns.
+[[crossing]]
+scheme = "qualified"
+from = ["control.*_crossing.request_hold", "control.*_crossing.response_hold"]
+reason = "held words, loaded on the synchronised toggle of the same handshake"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset_sync.first_n", "core_reset_sync.second_n"]
+reason = "the core reset is asserted asynchronously and released through lmon_reset_sync"
