@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan
+.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop
 
 all: place
 
@@ -78,3 +78,10 @@ scan: $(FLOW_RESULTS)/3_place.odb
 	SCAN_CHECK_DB=$(SCAN_BUILD)/scan_stitched.odb \
 	  openroad -exit -no_init tests/scan/check_chains.tcl 2>&1 | tee $(SCAN_BUILD)/check.log | tail -5
 	tests/scan/run_shift.sh $(SCAN_BUILD)/scan_stitched.v $(SCAN_BUILD)/scan_chains.tsv $(SCAN_BUILD)/shift verilator
+
+# Four-state reset simulation: no control output is X or Z after reset
+# No prerequisite, so that it never starts flow stages; the script fails on a missing netlist.
+XPROP_NETLIST ?= $(FLOW_SCAN_RESULTS)/6_final.v
+
+xprop:
+	tests/xprop/run_xprop.sh $(XPROP_NETLIST) $(BUILD)/xprop/run

@@ -199,7 +199,7 @@ foreach inst $srams {
   set pins [lmap pin {rclk wclk} {sta::find_pin "[$inst getName]/$pin"}]
   insert_buffer -buffer_cell $clock_schedule::sram_cell -net [[$rclk getNet] getName] -load_pins $pins \
     -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] \
-    -buffer_name clk_sched_sram -net_name clk_sched_sram
+    -buffer_name clk_sched_sram -net_name clk_sched_sram_net
 }
 estimate_parasitics -placement
 
@@ -247,7 +247,7 @@ while {[llength $pending] && $stage < 6} {
     set net [[lindex $pins 0] getNet]
     set pin_objects [lmap pin $pins {sta::find_pin "[[$pin getInst] getName]/CLK"}]
     insert_buffer -buffer_cell $clock_schedule::stage_cell -net [$net getName] -load_pins $pin_objects \
-      -buffer_name clk_sched_result -net_name clk_sched_result
+      -buffer_name clk_sched_result -net_name clk_sched_result_net
     lappend next $name
   }
   set pending $next
