@@ -67,17 +67,18 @@ image: $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -exit $(BUILD)/image/def.tcl > $(BUILD)/image/def.log
 	$(PYTHON_EXE) flow/layout_image.py --def $(BUILD)/image/placed.def $(IMAGE_LEFS) --out runs/placed.png
 
-# Scan chains stitched on the placed database, their check and a shift simulation through every chain.
-# The flow's later stages will take the stitched database; until then this runs on its own.
+# Scan chains of the finished database, traced from scan_in to scan_out and checked, then a shift
+# simulation through every chain of the matching netlist, on the chain table that the check writes.
+# No prerequisite, so that it never starts flow stages; the check fails on a missing database.
 SCAN_BUILD = $(BUILD)/scan
+SCAN_FINAL_DB = $(FLOW_SCAN_RESULTS)/6_final.odb
+SCAN_FINAL_NETLIST = $(SCAN_FINAL_DB:.odb=.v)
 
-scan: $(FLOW_RESULTS)/3_place.odb
+scan:
 	mkdir -p $(SCAN_BUILD)
-	SCAN_INPUT_DB=$(FLOW_RESULTS)/3_place.odb SCAN_OUTPUT_DIR=$(SCAN_BUILD) \
-	  openroad -exit -no_init -threads 2 flow/scan_stitch.tcl 2>&1 | tee $(SCAN_BUILD)/stitch.log | grep -v '^\[INFO'
-	SCAN_CHECK_DB=$(SCAN_BUILD)/scan_stitched.odb \
-	  openroad -exit -no_init tests/scan/check_chains.tcl 2>&1 | tee $(SCAN_BUILD)/check.log | tail -5
-	tests/scan/run_shift.sh $(SCAN_BUILD)/scan_stitched.v $(SCAN_BUILD)/scan_chains.tsv $(SCAN_BUILD)/shift verilator
+	SCAN_CHECK_DB=$(SCAN_FINAL_DB) SCAN_CHAIN_TABLE=$(SCAN_BUILD)/final_chains.tsv \
+	  openroad -exit -no_init -no_splash tests/scan/check_chains.tcl 2>&1 | tee $(SCAN_BUILD)/check.log
+	tests/scan/run_shift.sh $(SCAN_FINAL_NETLIST) $(SCAN_BUILD)/final_chains.tsv $(SCAN_BUILD)/shift verilator
 
 # Four-state reset simulation: no control output is X or Z after reset
 # No prerequisite, so that it never starts flow stages; the script fails on a missing netlist.

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a stitched netlist
+# Scan shift simulation of a stitched or finished netlist
 # Usage: run_shift.sh NETLIST CHAIN_TABLE RUN_FOLDER [verilator|icarus]
 set -euo pipefail
 
@@ -19,13 +19,25 @@ for file in "$netlist" "$table"; do
 done
 mkdir -p "$run"
 
-awk 'NR > 1 { printf "%x\n", $2 }' "$table" > "$run/lengths.hex"
-if [ "$(wc -l < "$run/lengths.hex")" -ne 16 ]; then
+# Lengths and polarities
+# The stitching table has no inversions column because the stitched netlist has no inverter on a scan
+# path, so there the flop count gives the polarity. The check's table of a finished database has one.
+: > "$run/lengths.hex"
+: > "$run/inversions.hex"
+awk -F '\t' -v lengths="$run/lengths.hex" -v inversions="$run/inversions.hex" '
+  NR == 1 { for (i = 1; i <= NF; i++) column[$i] = i; next }
+  column["length"] && $column["length"] ~ /^[0-9]+$/ {
+    polarity = column["inversions"] ? $column["inversions"] : $column["length"]
+    printf "%x\n", $column["length"] > lengths
+    printf "%x\n", polarity > inversions
+  }' "$table"
+if [ "$(wc -l < "$run/lengths.hex")" != 16 ] || [ "$(wc -l < "$run/inversions.hex")" != 16 ]; then
   echo "SCAN SHIFT FAIL $table does not list 16 chains"
   exit 1
 fi
 
 start=$(date +%s)
+
 case $simulator in
   verilator)
     # Cell models from the kit's Liberty
@@ -73,7 +85,8 @@ compiled=$(date +%s)
 
 # Shift
 status=0
-timeout 1500 "${command[@]}" +lengths="$run/lengths.hex" > "$run/shift.log" 2>&1 || status=$?
+timeout 1500 "${command[@]}" +lengths="$run/lengths.hex" +inversions="$run/inversions.hex" \
+  > "$run/shift.log" 2>&1 || status=$?
 finished=$(date +%s)
 grep -v "^shift " "$run/shift.log" | head -15 || true
 echo "$simulator: compile $((compiled - start)) s, shift $((finished - compiled)) s"

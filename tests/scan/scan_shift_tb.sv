@@ -1,4 +1,4 @@
-// Scan shift through all 16 chains of the stitched netlist
+// Scan shift through all 16 chains of a stitched or finished netlist
 `timescale 1ns/10ps
 
 module scan_shift_tb;
@@ -62,8 +62,9 @@ module scan_shift_tb;
 
   always #5 scan_clk = ~scan_clk;
 
-  // Expected chain lengths in flops, one hexadecimal line a chain
+  // Expected chain lengths in flops and inverting cells, one hexadecimal line a chain
   int lengths [CHAINS];
+  int inversions [CHAINS];
   bit pattern [CHAINS][LIMIT];
   int longest;
   int pattern_length;
@@ -72,20 +73,23 @@ module scan_shift_tb;
   int shifts;
   int seed;
   string lengths_file;
+  string inversions_file;
 
   initial begin
-    if (!$value$plusargs("lengths=%s", lengths_file)) begin
-      $display("SCAN SHIFT FAIL no +lengths file");
+    if (!$value$plusargs("lengths=%s", lengths_file) || !$value$plusargs("inversions=%s", inversions_file)) begin
+      $display("SCAN SHIFT FAIL no +lengths or +inversions file");
       $finish;
     end
     for (int k = 0; k < CHAINS; k++) begin
       lengths[k] = 0;
+      inversions[k] = -1;
     end
     $readmemh(lengths_file, lengths);
+    $readmemh(inversions_file, inversions);
     longest = 0;
     for (int k = 0; k < CHAINS; k++) begin
-      if (lengths[k] <= 0) begin
-        $display("SCAN SHIFT FAIL chain %0d has no expected length", k);
+      if (lengths[k] <= 0 || inversions[k] < 0) begin
+        $display("SCAN SHIFT FAIL chain %0d has no expected length or polarity", k);
         $finish;
       end
       longest = lengths[k] > longest ? lengths[k] : longest;
@@ -105,8 +109,9 @@ module scan_shift_tb;
     end
 
     // Shift and compare
-    // The bit driven before shift s+1 leaves chain k after shift s+length. Each SDFH inverts it, and a
-    // lockup latch adds neither a shift nor an inversion, so only the flop count enters the check.
+    // The bit driven before shift s+1 leaves chain k after shift s+length. A lockup latch adds no shift,
+    // and the polarity comes from every inverting cell on the chain (each SDFH, and any inverter that
+    // timing repair placed on a scan path).
     checked = 0;
     errors = 0;
     for (shifts = 0; shifts <= pattern_length + longest; shifts++) begin
@@ -116,7 +121,7 @@ module scan_shift_tb;
         logic expected;
         index = shifts - lengths[k];
         if (index >= 0 && index < pattern_length) begin
-          expected = pattern[k][index] ^ (lengths[k] % 2 == 1);
+          expected = pattern[k][index] ^ (inversions[k] % 2 == 1);
           checked++;
           if (scan_out[k] !== expected) begin
             errors++;
