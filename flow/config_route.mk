@@ -5,12 +5,9 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # Clock tree
 # The register files come off the tree before it is built and return through buffers of their own in the
-# schedule (cts.tcl, skew_schedule.tcl). One buffer size keeps the levels even. With BUFx16f and a buffer
-# every 100 um the tree has three or four levels below the root instead of six or seven, which took about
-# 35 ps off the mean insertion at SS in a tree-only trial on the stitched placement.
+# schedule (cts.tcl, skew_schedule.tcl). One buffer size keeps the levels even.
 export PRE_CTS_TCL           = $(FLOW_DIR)/cts.tcl
-export CTS_BUF_LIST          = BUFx16f_ASAP7_75t_L
-export CTS_BUF_DISTANCE      = 100
+export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
 # The clock muxes gate each clock ahead of its reference pin, so OpenSTA's metric reports never end.
