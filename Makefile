@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop
+.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets
 
 all: place
 
@@ -86,3 +86,24 @@ XPROP_NETLIST ?= $(FLOW_SCAN_RESULTS)/6_final.v
 
 xprop:
 	tests/xprop/run_xprop.sh $(XPROP_NETLIST) $(BUILD)/xprop/run
+
+# Hold buffer area and SLVT share of the finished database, and its clock tree at SS and FF
+# No prerequisite, so that it never starts flow stages; each script fails on a missing database.
+# CLOCK_SPEF_SS and CLOCK_SPEF_FF can name the parasitics that signoff extracts, and the clock report
+# estimates wires from placement without them.
+TARGETS_BUILD = $(BUILD)/targets
+TARGETS_DB = $(FLOW_SCAN_RESULTS)/6_final.odb
+
+targets:
+	mkdir -p $(TARGETS_BUILD)
+	@failed=0; \
+	TARGETS_DB=$(TARGETS_DB) openroad -no_init -no_splash -exit flow/check_targets.tcl \
+	  > $(TARGETS_BUILD)/check_targets.log 2>&1 || failed=$$((failed+1)); \
+	$(foreach corner,SS FF,CLOCK_DB=$(TARGETS_DB) CLOCK_CORNER=$(corner) \
+	  $(if $(CLOCK_SPEF_$(corner)),CLOCK_SPEF=$(CLOCK_SPEF_$(corner))) \
+	  openroad -no_init -no_splash -exit flow/clock_report.tcl > $(TARGETS_BUILD)/clock_$(corner).log 2>&1 \
+	  || failed=$$((failed+1));) \
+	grep -h -E '^(PASS|FAIL|INFO|ERROR|clk_core|check_targets|clock_report|[^ ]+\.odb:)' \
+	  $(TARGETS_BUILD)/check_targets.log $(TARGETS_BUILD)/clock_SS.log $(TARGETS_BUILD)/clock_FF.log; \
+	echo "targets: $$failed of 3 reports failed or could not run"; \
+	test $$failed -eq 0

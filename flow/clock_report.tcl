@@ -3,6 +3,8 @@
 #   CLOCK_DB=build/cts/results/asap7/adige_lmon/base/4_cts.odb CLOCK_CORNER=SS \
 #     openroad -no_init -no_splash -exit flow/clock_report.tcl
 #
+# Wires are estimated from placement unless CLOCK_SPEF names extracted parasitics of the same database and corner.
+#
 # Exit status 0 when every figure is within its limit, 1 when one is not, 2 when the measurement can't run.
 
 namespace eval clock_report {
@@ -65,6 +67,26 @@ proc clock_report::tree_nets {port} {
   return $nets
 }
 
+# Extracted parasitics
+# The SPEF may give '|' as its divider, because a slash belongs to a flat instance name, and the timer must
+# read it with that divider and then go back to '/'.
+proc clock_report::read_parasitics {spef} {
+  set divider /
+  set file [open $spef]
+  while {[gets $file line] >= 0 && ![string match {\*D_NET*} $line]} {
+    if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+      break
+    }
+  }
+  close $file
+  sta::set_path_divider $divider
+  set failed [catch {read_spef $spef} message]
+  sta::set_path_divider /
+  if {$failed} {
+    error "read_spef $spef: $message"
+  }
+}
+
 # Clock arrival in ps, midway between early and late
 proc clock_report::arrival {iterm} {
   set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -103,6 +125,13 @@ proc clock_report::run {} {
   if {![file readable $::env(CLOCK_DB)]} {
     error "can't read $::env(CLOCK_DB)"
   }
+  set spef ""
+  if {[info exists ::env(CLOCK_SPEF)]} {
+    set spef $::env(CLOCK_SPEF)
+    if {![file isfile $spef] || ![file readable $spef]} {
+      error "can't read CLOCK_SPEF $spef"
+    }
+  }
 
   # Libraries of the corner
   # The register files have a typical view only, which the SDC derates at every corner.
@@ -125,12 +154,22 @@ proc clock_report::run {} {
   read_db $::env(CLOCK_DB)
 
   # Functional mode, tree propagated
-  # Clock wires are estimated on M5 as in the flow, which routes the tree on M5 and above.
-  source $platform/setRC.tcl
-  set_wire_rc -clock -layer M5
+  # Clock wires are estimated on M5 as in the flow, which routes the tree on M5 and above. The SPEF is read
+  # before the SDC, which places the port budgets at the mean clock arrival, and again after it, because a
+  # net whose arrival the SDC asked for keeps its reduced model through a later set_load.
+  if {$spef eq ""} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+  } else {
+    read_parasitics $spef
+  }
   set ::clock_tree_built 1
   source $root/constraints/func.sdc
-  estimate_parasitics -placement
+  if {$spef eq ""} {
+    estimate_parasitics -placement
+  } else {
+    read_parasitics $spef
+  }
 
   # A built tree
   set block [ord::get_db_block]
@@ -141,6 +180,38 @@ proc clock_report::run {} {
   }
   if {[llength $nets] < 100 || $widest > 64} {
     error "clk_core has no built tree ([llength $nets] nets, widest fanout $widest)"
+  }
+  if {$spef ne ""} {
+    with_output_to_variable report {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers} $report -> missing]
+        || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+      error "unparsed parasitic annotation report"
+    }
+    set listed [dict create]
+    foreach line [split $report \n] {
+      if {[regexp {^ (\S+)$} $line -> pin]} {
+        dict set listed $pin 1
+      }
+    }
+    if {[dict size $listed] != $missing + $partial} {
+      error "unparsed parasitic annotation report ([dict size $listed] drivers listed, $missing and $partial counted)"
+    }
+    set bare 0
+    foreach net $nets {
+      set driver [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+      if {[dict exists $listed $driver]} {
+        incr bare
+      }
+    }
+    if {$bare} {
+      error "$bare of [llength $nets] clk_core tree nets lack parasitics in part or whole in $spef"
+    }
+    puts "INFO parasitics from [file tail $spef], $missing drivers bare and $partial in part, none on clk_core"
   }
 
   # Sinks
