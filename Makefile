@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets
+.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets signoff
 
 all: place
 
@@ -106,4 +106,18 @@ targets:
 	grep -h -E '^(PASS|FAIL|INFO|ERROR|clk_core|check_targets|clock_report|[^ ]+\.odb:)' \
 	  $(TARGETS_BUILD)/check_targets.log $(TARGETS_BUILD)/clock_SS.log $(TARGETS_BUILD)/clock_FF.log; \
 	echo "targets: $$failed of 3 reports failed or could not run"; \
+	test $$failed -eq 0
+
+# Whole sign-off: the flow to GDS, the command in both modes at both corners, then the project's own
+# checks on the same database with the parasitics that the command extracted. Every step runs.
+SIGNOFF_OUT = $(BUILD)/signoff/adige_lmon
+
+signoff: final
+	@failed=0; \
+	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) || failed=$$((failed+1)); \
+	for step in scan xprop targets; do \
+	  $(MAKE) --no-print-directory $$step CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
+	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || failed=$$((failed+1)); \
+	done; \
+	echo "signoff: $$failed of 4 steps failed"; \
 	test $$failed -eq 0
