@@ -533,9 +533,18 @@ one destination period (planned).
 Clock tree
 ----------
 
-Each domain has one tree from its clock mux. The clk_core tree uses LVT buffers
-on M5 and above with a non-default rule. The SRAM clock pins hang on the
-register tree, not on a tree of their own. Port registers carry no offset.
+Each domain has one tree from its clock mux, built with BUFx12 (LVT) buffers
+and routed on M5 to M7. Before the tree is built, the 36 SRAM clock pins are
+taken off the clock nets, because the tree builder would otherwise put the
+macros on a tree of their own and clock them far from their flops. The three
+clock muxes are sized from AO21x1 to AO21x2 at the same point, since the x1 cell
+took 103 ps with a 159 ps output slew at SS. The offset schedule below then hangs
+every SRAM back on the register tree through a BUFx12 of its own. Port registers
+carry no offset.
+
+The tree builder gives its non-default rule (double spacing) only to the nets
+near the root, about 30 of the 2,300 clk_core tree nets. The rule on the whole
+clk_core tree is not applied yet.
 
 Scheduled offsets
 -----------------
@@ -569,6 +578,19 @@ value, and are never above 150 ps.
 The offsets, the 164-bit pass-through running past 18 macros, and short scan
 paths carry the hold risk at FF. The schedule is fixed from the first placed
 timing, and its measured values are part of the hand-off.
+
+The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each
+SRAM's buffer is moved to the tree net, within 100 um, whose arrival lies
+nearest to its planned offset plus the buffer's own delay, and every SRAM that is
+still more than 8 ps off its plan is tried again once the result registers are
+done. The result registers of each bank get a chain of BUFx4 on their clock
+pins, a stage of about 23 ps at a time until each group is within 10 ps of its
+plan. The SDC is then read again with
+``::clock_tree_built`` set, so that the port budgets count from the built tree,
+and timing is repaired at SS. From global routing on, repair sees SS and FF
+together, with 5 ps of setup and 10 ps of hold margin over the limits.
+``flow/clock_report.tcl`` measures insertion, skew and every offset against the
+mean arrival at unscheduled registers, at one corner a run.
 
 
 Resets
@@ -608,10 +630,23 @@ Scan
 ====
 
 The RTL has no scan muxes. After floorplan, a project script swaps every DFFHQN
-for SDFHx* (which has QN only, so chains invert), and the chains are stitched by
-location after global placement. DFFHQx4 is a dont-use. There are 16 chains on
-``scan_in[15:0]`` and ``scan_out[15:0]``. A chain stays in one functional clock
-domain where it can, and takes a DLLx1 lockup latch where it cannot. No chain
-ends on a synchroniser's first stage. The two reset synchroniser flops
-(DFFASRHQNx1) are not scanned. Chain lengths are balanced, and they are fixed
-from the flop count of the first synthesis.
+for SDFHx1 (which has QN only, so chains invert), and ``flow/scan_stitch.tcl``
+stitches the chains by location on the placed database. DFFHQx4 is a dont-use.
+There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,176 or
+1,177 flops. Flops are taken domain by domain, in horizontal bands that run
+alternately east and west. Chain 0 passes from clk_ref to clk_fab to clk_core
+through two DLLx1 lockup latches, and the other 15 chains are all clk_core. A
+synchroniser's first stage is never the last flop of a chain or the flop ahead of
+a lockup latch, because its output must feed only the second stage. The two
+reset synchroniser flops (DFFASRHQNx1) are not scanned.
+
+The stitched database starts its own flow variant (``scan``), so that placement
+stays as it was. In the flow's constraints ``scan_en`` is free, so hold repair
+covers the shift paths. It also repairs functional paths between domains, which
+``scan_clk`` clocks through different trees in shift. Those buffers cost area
+but no function, because a flop takes SI in shift.
+
+Scan in the finished database is checked by ``tests/scan/check_chains.tcl``,
+which traces every chain through the buffers that repair inserted, and by a
+Verilator shift simulation of the final netlist through every chain
+(``make scan``).
