@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets signoff
+.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets signoff views
 
 all: place
 
@@ -121,3 +121,17 @@ signoff: final
 	done; \
 	echo "signoff: $$failed of 4 steps failed"; \
 	test $$failed -eq 0
+
+# Hand-off views: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and the SDC of both modes
+# Each Liberty view is written in a session of its own, because with both corners loaded the fast view
+# takes the slow corner's clock-to-output.
+VIEWS = $(BUILD)/views
+
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  $(FLOW_ORFS_ROUTE) CORNERS=$$corner do-generate_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(addprefix $(FLOW_SCAN_RESULTS)/,6_final.gds 6_final.v 6_final.spef adige_lmon.lef \
+	  adige_lmon_slow.lib adige_lmon_fast.lib) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
+	ls -l $(VIEWS)
