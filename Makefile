@@ -12,7 +12,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets signoff views
+.PHONY: all cases cases-check model-test bench function early ci clean image scan xprop targets signoff views image-final macro-views
 
 all: place
 
@@ -30,15 +30,15 @@ cases-check:
 	diff -r -q -x make_cases.log -x README.rst tests/cases $(BUILD)/cases
 
 # Testbench on the RTL, every run
-bench:
+bench: macro-views
 	signoff run $(SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
 
 # Bench, mutants and coverage as CI runs them
-function:
+function: macro-views
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
 # Constraints and taps on the placed database
-early: place
+early: place macro-views
 	signoff run $(SIGNOFF) --early $(FLOW_RESULTS)/3_place.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # What CI runs: the README's test command. Every step runs; the last line counts them.
@@ -56,7 +56,7 @@ ci:
 clean:
 	rm -rf $(BUILD)/flow $(BUILD)/signoff $(BUILD)/cases
 
-# Layout picture for the README, from the placed database
+# Layout pictures for the README: the placed database, and the final one with its wires
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 IMAGE_LEFS = $(addprefix --lef $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_32x46.lef fakeregfile_128x64.lef)
@@ -66,6 +66,12 @@ image: $(FLOW_RESULTS)/3_place.odb
 	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(BUILD)/image/placed.def' > $(BUILD)/image/def.tcl
 	openroad -no_init -no_splash -exit $(BUILD)/image/def.tcl > $(BUILD)/image/def.log
 	$(PYTHON_EXE) flow/layout_image.py --def $(BUILD)/image/placed.def $(IMAGE_LEFS) --out runs/placed.png
+
+image-final: $(FLOW_SCAN_RESULTS)/6_final.odb
+	mkdir -p $(BUILD)/image
+	echo 'read_db $(FLOW_SCAN_RESULTS)/6_final.odb; write_def $(BUILD)/image/final.def' > $(BUILD)/image/def_final.tcl
+	openroad -no_init -no_splash -exit $(BUILD)/image/def_final.tcl > $(BUILD)/image/def_final.log
+	$(PYTHON_EXE) flow/layout_image.py --def $(BUILD)/image/final.def $(IMAGE_LEFS) --routing --out runs/routed.png
 
 # Scan chains of the finished database, traced from scan_in to scan_out and checked, then a shift
 # simulation through every chain of the matching netlist, on the chain table that the check writes.
@@ -108,11 +114,16 @@ targets:
 	echo "targets: $$failed of 3 reports failed or could not run"; \
 	test $$failed -eq 0
 
+# Register-file views for sign-off, without the kit's placeholder power
+macro-views:
+	python3 flow/register_file_views.py --out $(BUILD)/macros \
+	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
 # Whole sign-off: the flow to GDS, the command in both modes at both corners, then the project's own
 # checks on the same database with the parasitics that the command extracted. Every step runs.
 SIGNOFF_OUT = $(BUILD)/signoff/adige_lmon
 
-signoff: final
+signoff: final macro-views
 	@failed=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) || failed=$$((failed+1)); \
 	for step in scan xprop targets; do \

@@ -3,8 +3,8 @@ Runs
 ====
 
 Every run of the flow that decided something, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainties. Slack at placement uses ideal clocks and placement parasitics. Hold,
-overflow and DRC come with routing and are not run yet.
+specification's uncertainties. Slack at placement uses ideal clocks and placement parasitics, and slack
+of R7 the parasitics that sign-off extracted. Hold is at SS and FF where both are given.
 
 .. list-table::
    :header-rows: 1
@@ -69,3 +69,33 @@ overflow and DRC come with routing and are not run yet.
      - not run
      - hold buffers 28.3
      - R4: clock tree and offset schedule (trial)
+   * - R5
+     - 689e9e6
+     - GDS, from R2's placement through the scan stitch, tree, routing and fill
+     - 121,694
+     - +9.3 / 0 (placement parasitics)
+     - SS +7.8; FF -11.4 (6 endpoints), estimated
+     - none at global routing
+     - 0 after detailed routing
+     - 17,393 cells
+     - R5 and R6: first pass to GDS, and a faster tree tried
+   * - R6
+     - ddeabf2
+     - clock tree with BUFx16f, stopped after the tree
+     - not counted
+     - +9.9 / 0; insertion 365.4 and skew 99.4 at SS
+     - FF -45.5 (2,833, before routing repair)
+     - not run
+     - not run
+     - not counted
+     - R5 and R6: first pass to GDS, and a faster tree tried
+   * - R7
+     - 21a8e86
+     - GDS and a whole sign-off run (FAIL, 23 checks pass)
+     - 121,694
+     - -14.0 / -31.1 (extracted, 4 endpoints)
+     - SS +1.2; FF -3.2 (2 endpoints); shift -76.8 (outputs)
+     - none at global routing
+     - 0 (router); DRC and LVS pass
+     - 17,393 cells, hold buffers 303.5
+     - R7: routed database and whole sign-off

@@ -35,14 +35,18 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "DLLx1 lockup latches where a chain changes clock domain"
 
-# The kit's fakeregfile models have the wrong ports, so the project's own stand in
+# The kit's fakeregfile models have the wrong ports, so the project's own stand in. Their Liberty views
+# are run-time copies without the kit's placeholder power (make macro-views), because the specification's
+# estimates in the limits give each macro's power.
 [[macro]]
 name = "fakeregfile_32x46"
 model = ["rtl/models/fakeregfile_32x46.sv"]
+lib = { typical = "build/macros/fakeregfile_32x46.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.sv"]
+lib = { typical = "build/macros/fakeregfile_128x64.lib" }
 
 # Port budgets that the specification leaves to the interface document
 # The two instances of a port sit side by side on one clk_core PLL; each end registers the exchange
