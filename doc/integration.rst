@@ -106,6 +106,12 @@ Scan
 shift, and it changes only with the clocks stopped. ``scan_en`` is timed on
 ``scan_clk``. The 16 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``,
 and since the scan flops have an inverting output a chain may invert its data.
+Chain 0 has 1,177 flops and the others 1,176 each. No inverter lies on a chain
+in the final layout, so chain 0 inverts its data and the others pass it
+unchanged. Chain 0 starts in the clk_ref
+domain, passes through clk_fab and ends in clk_core, with a lockup latch at each
+change. The other chains are clk_core only. The chain table of the final
+database is written by ``make scan`` (build/scan/final_chains.tsv).
 
 To leave scan, ``scan_en`` is set to 0 and at least four ``scan_clk`` cycles are
 given with ``scan_mode`` still at 1. ``scan_mode`` is then set to 0 with the

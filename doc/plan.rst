@@ -493,7 +493,9 @@ only and hold the block's supply pins, so signals stay on M1 to M7. Macros get
 their own M5 straps over their M4 pins. The strap pitches are planned from the
 static IR-drop run, whose limit is 2% per rail with 0.8 mW per 32x46 and 2.0 mW
 per 128x64 macro. These macro figures are estimates, as no characterised power
-exists.
+exists. The kit's register-file views carry placeholder power of their own
+(about 5.5 mW a macro at 1 GHz, whatever its size), so sign-off reads copies of
+the views without it and the estimates alone give the macros' power.
 
 
 Clocks and modes

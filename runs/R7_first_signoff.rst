@@ -71,6 +71,8 @@ Causes
   gives the estimates as the macros' power, so sign-off now reads run-time copies of the views without
   the power figures (``flow/register_file_views.py``, ``make macro-views``). A rerun of power and ir
   alone on R7 (``--only power,ir --record``) gave 67.6 mW and a drop of 1.49% (10.4 mW), and passed.
+  The copying script stops when a view has no power group to remove, which it did on a view that it
+  had already stripped (``expected internal_power groups to remove, found 0``, exit 1).
 
 Figures
 -------

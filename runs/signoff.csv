@@ -8,7 +8,7 @@ adige_lmon,exceptions,15
 adige_lmon,hold_slack_ns,-0.076785
 adige_lmon,max_delays_ns,5
 adige_lmon,period_ns,1
-adige_lmon,power_mw,166.795
+adige_lmon,power_mw,67.6299
 adige_lmon,setup_slack_ns,-0.013965
 adige_lmon,synth_cells,116271
 adige_lmon,timed_endpoints,96342
