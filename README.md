@@ -25,7 +25,7 @@ sign-off extracted, unless the row says otherwise.
 |---|---|---|
 | one deskewed word every two cycles | `FIGURE cycles_per_word 2.000` | goals, R7 |
 | bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on RTL, synthesised and final netlists; mutants pass | bench, gatesim, mutants, R7 |
-| coverage of lines and branches at least 90% | passes (98.6% of lines and 97.6% of branches at dfff467); in CI | coverage, R7 |
+| coverage of lines and branches at least 90% | 98.6% of lines, 97.6% of branches; in CI | coverage, R7 |
 | about 50,000 cells | 116,289 after synthesis, 121,694 in the final database, at DATA_VLS 4 (2.3 times the plan; open) | size, R7 |
 | setup at SS in both modes | func -14.0 ps on 4 endpoints (TNS -31.1 ps); shift met | slack, R7 (open) |
 | hold at SS and FF in both modes | func met at SS, -3.2 ps on 2 endpoints at FF; shift misses on ahb_hrdata (-76.8 ps) and pcs_data (-26.4 ps) | slack, R7 (open) |
