@@ -67,9 +67,9 @@ image: $(FLOW_RESULTS)/3_place.odb
 	openroad -no_init -no_splash -exit $(BUILD)/image/def.tcl > $(BUILD)/image/def.log
 	$(PYTHON_EXE) flow/layout_image.py --def $(BUILD)/image/placed.def $(IMAGE_LEFS) --out runs/placed.png
 
-image-final: $(FLOW_SCAN_RESULTS)/6_final.odb
+image-final: $(FLOW_FINAL_RESULTS)/6_final.odb
 	mkdir -p $(BUILD)/image
-	echo 'read_db $(FLOW_SCAN_RESULTS)/6_final.odb; write_def $(BUILD)/image/final.def' > $(BUILD)/image/def_final.tcl
+	echo 'read_db $(FLOW_FINAL_RESULTS)/6_final.odb; write_def $(BUILD)/image/final.def' > $(BUILD)/image/def_final.tcl
 	openroad -no_init -no_splash -exit $(BUILD)/image/def_final.tcl > $(BUILD)/image/def_final.log
 	$(PYTHON_EXE) flow/layout_image.py --def $(BUILD)/image/final.def $(IMAGE_LEFS) --routing --out runs/routed.png
 
@@ -77,7 +77,7 @@ image-final: $(FLOW_SCAN_RESULTS)/6_final.odb
 # simulation through every chain of the matching netlist, on the chain table that the check writes.
 # No prerequisite, so that it never starts flow stages; the check fails on a missing database.
 SCAN_BUILD = $(BUILD)/scan
-SCAN_FINAL_DB = $(FLOW_SCAN_RESULTS)/6_final.odb
+SCAN_FINAL_DB = $(FLOW_FINAL_RESULTS)/6_final.odb
 SCAN_FINAL_NETLIST = $(SCAN_FINAL_DB:.odb=.v)
 
 scan:
@@ -88,7 +88,7 @@ scan:
 
 # Four-state reset simulation: no control output is X or Z after reset
 # No prerequisite, so that it never starts flow stages; the script fails on a missing netlist.
-XPROP_NETLIST ?= $(FLOW_SCAN_RESULTS)/6_final.v
+XPROP_NETLIST ?= $(FLOW_FINAL_RESULTS)/6_final.v
 
 xprop:
 	tests/xprop/run_xprop.sh $(XPROP_NETLIST) $(BUILD)/xprop/run
@@ -98,7 +98,7 @@ xprop:
 # CLOCK_SPEF_SS and CLOCK_SPEF_FF can name the parasitics that signoff extracts, and the clock report
 # estimates wires from placement without them.
 TARGETS_BUILD = $(BUILD)/targets
-TARGETS_DB = $(FLOW_SCAN_RESULTS)/6_final.odb
+TARGETS_DB = $(FLOW_FINAL_RESULTS)/6_final.odb
 
 targets:
 	mkdir -p $(TARGETS_BUILD)
@@ -141,8 +141,8 @@ VIEWS = $(BUILD)/views
 views: final
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
-	  $(FLOW_ORFS_ROUTE) CORNERS=$$corner do-generate_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  $(FLOW_ORFS_FINAL) CORNERS=$$corner do-generate_abstract > $(VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(addprefix $(FLOW_SCAN_RESULTS)/,6_final.gds 6_final.v 6_final.spef adige_lmon.lef \
+	cp $(addprefix $(FLOW_FINAL_RESULTS)/,6_final.gds 6_final.v 6_final.spef adige_lmon.lef \
 	  adige_lmon_slow.lib adige_lmon_fast.lib) constraints/func.sdc constraints/shift.sdc $(VIEWS)/
 	ls -l $(VIEWS)

@@ -27,8 +27,13 @@ export GDS_ALLOW_EMPTY = fakeregfile.*
 export CORNER                 = WC
 export ASAP7_USE_VT           = LVT RVT SLVT
 export ADDER_MAP_FILE         =
-export SYNTH_ARGS             = -noabc
+export SYNTH_ARGS             = -noabc -nofsm
 export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# Flops keep the RTL's register names, so that sign-off can pair them with the RTL: inferred arrays
+# become flops before Yosys's memory passes (synth_memories.tcl), and state machines keep their RTL
+# encoding (-nofsm).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_memories.tcl
 
 # Floorplan
 export FLOOR_UTILISATION   = 53

@@ -18,19 +18,20 @@ FLOW_ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: synth floorplan place check-floorplan scan-stitch cts grt route final FORCE
+.PHONY: synth floorplan place check-floorplan scan-stitch cts grt route eco final FORCE
 
 # Content stamps
 # A fresh checkout gives every file a new date, so each stage waits on a stamp that is rewritten only when
 # the contents of what the stage reads change.
 FLOW_STAMPS = $(FLOW_BUILD)/stamps
-FLOW_STAMP_synth = $(FLOW_RTL) $(FLOW_SOURCE)/config.mk
+FLOW_STAMP_synth = $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/synth_memories.tcl
 FLOW_STAMP_floorplan = $(FLOW_SDC) $(FLOW_FLOORPLAN_SCRIPTS)
 FLOW_STAMP_place = $(FLOW_SOURCE)/place.tcl
 FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 
+FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_route.tcl config_route.mk) $(FLOW_SDC)
 FLOW_STAMP_final = $(FLOW_SOURCE)/final.tcl
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -106,10 +107,16 @@ FLOW_ORFS_ROUTE = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOM
 	NUM_CORES=$(FLOW_THREADS) VERILOG_FILES='$(FLOW_RTL)' DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_CORNERS = CORNERS='slow fast'
 
+# The ECO's result and the final stages start a variant of their own (below).
+FLOW_FINAL_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/eco
+FLOW_ECO_LOG       = $(FLOW_BUILD)/logs/asap7/adige_lmon/scan
+FLOW_ORFS_FINAL    = $(subst FLOW_VARIANT=scan,FLOW_VARIANT=eco,$(FLOW_ORFS_ROUTE))
+
 cts: $(FLOW_SCAN_RESULTS)/4_cts.odb
 grt: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 route: $(FLOW_SCAN_RESULTS)/5_route.odb
-final: $(FLOW_SCAN_RESULTS)/6_final.gds
+eco: $(FLOW_FINAL_RESULTS)/6_1_fill.odb
+final: $(FLOW_FINAL_RESULTS)/6_final.gds
 
 $(FLOW_SCAN_RESULTS)/4_cts.odb: $(FLOW_SCAN_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_ORFS_ROUTE) do-cts
@@ -120,5 +127,24 @@ $(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb
 $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(FLOW_SCAN_RESULTS)/6_final.gds: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/final.sha
-	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-finish do-gds
+# ECO on the routed database (eco.tcl)
+# Repair against parasitics extracted from the routing, at SS and FF, with the SDC read afresh; the
+# result starts a flow variant of its own, from which ORFS writes the final report, netlist and GDS.
+# ORFS's run target pipes the log through tee, so success is read from the script's last line.
+
+$(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
+	rm -rf $(FLOW_FINAL_RESULTS)
+	mkdir -p $(FLOW_FINAL_RESULTS)
+	export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS); \
+	  $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_1_eco.log
+	grep -q '^ECO repair done' $(FLOW_ECO_LOG)/7_1_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_1_eco.log; exit 1; }
+	export ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS); \
+	  $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_2_eco_route.log
+	grep -q '^ECO route done' $(FLOW_ECO_LOG)/7_2_eco_route.log || \
+	  { tail -30 $(FLOW_ECO_LOG)/7_2_eco_route.log; rm -f $@; exit 1; }
+
+$(FLOW_FINAL_RESULTS)/6_final.gds: $(FLOW_FINAL_RESULTS)/6_1_fill.odb $(FLOW_STAMPS)/final.sha
+	$(FLOW_ORFS_FINAL) $(FLOW_CORNERS) do-6_report do-gds

@@ -29,3 +29,19 @@ set_input_delay {*}$scan_edge -max 2000 $scan_inputs
 set_input_delay {*}$scan_edge -min 0 $scan_inputs
 set_output_delay {*}$scan_edge -max 2000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0 [get_ports {scan_out[*]}]
+
+# Functional ports under the tester
+# In shift the tester drives and strobes the functional ports against scan_clk (constraints/shift.sdc).
+# Those budgets stand here beside the functional ones, so that hold repair also sees the shift paths
+# through the ports; the clock groups keep each budget to its own clock's registers. rst_core_n keeps
+# its functional bound alone, which a tester's input delay would count against: in shift, scan_mode
+# holds every reset synchroniser, so it reaches no register.
+set held_inputs [get_ports {pcs_data[*] pcs_valid[*] peer_in_valid peer_in_vl[*] peer_in_fccl[*]
+  ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock
+  ahb_hwdata[*] ahb_hready rst_fab_n rst_ref_n}]
+set strobed_outputs [get_ports {dsp_data[*] dsp_valid[*] peer_out_valid peer_out_vl[*] peer_out_fccl[*]
+  ahb_hreadyout ahb_hresp ahb_hrdata[*]}]
+set_input_delay {*}$scan_edge -max 2000 -add_delay $held_inputs
+set_input_delay {*}$scan_edge -min 0 -add_delay $held_inputs
+set_output_delay {*}$scan_edge -max 2000 -add_delay $strobed_outputs
+set_output_delay {*}$scan_edge -min 0 -add_delay $strobed_outputs

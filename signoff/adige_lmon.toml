@@ -1,20 +1,22 @@
 include = "signoff/adige_lmon.limits.toml"
 design = "design.json"
 
-# The layout is the scan variant of the flow, whose stages start from the stitched placement.
-# -D stage=4_cts reads an earlier database while working.
+# The layout is the eco variant of the flow: the routed scan variant after the ECO stage (flow/eco.tcl).
+# -D variant=scan -D stage=4_cts reads an earlier database, and -D flow=... another build, while working.
 [vars]
+flow = "build/flow"
+variant = "eco"
 stage = "6_final"
 
 [files]
-synth = "build/flow/results/asap7/adige_lmon/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/adige_lmon/scan/$stage.odb"
-gds = "build/flow/results/asap7/adige_lmon/scan/6_final.gds"
+synth = "$flow/results/asap7/adige_lmon/base/1_2_yosys.v"
+odb = "$flow/results/asap7/adige_lmon/$variant/$stage.odb"
+gds = "$flow/results/asap7/adige_lmon/eco/6_final.gds"
 
 # Modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_scan.sdc"]
 
 [[mode]]
 name = "shift"
