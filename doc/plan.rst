@@ -590,7 +590,13 @@ pins, a stage of about 23 ps at a time until each group is within 10 ps of its
 plan. The SDC is then read again with
 ``::clock_tree_built`` set, so that the port budgets count from the built tree,
 and timing is repaired at SS. From global routing on, repair sees SS and FF
-together, with 5 ps of setup and 10 ps of hold margin over the limits.
+together, with 5 ps of setup and 10 ps of hold margin over the limits. After
+detailed routing an ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl``)
+extracts the routing's parasitics, reads the SDC again, and repairs port
+buffers, slew, setup and hold at SS and FF against them, with the same margins.
+Only new and resized cells are legalised, the nets whose pins changed are routed
+again, and fill is placed; the final database is its result (flow variant
+``eco``).
 ``flow/clock_report.tcl`` measures insertion, skew and every offset against the
 mean arrival at unscheduled registers, at one corner a run.
 
@@ -643,8 +649,9 @@ a lockup latch, because its output must feed only the second stage. The two
 reset synchroniser flops (DFFASRHQNx1) are not scanned.
 
 The stitched database starts its own flow variant (``scan``), so that placement
-stays as it was. In the flow's constraints ``scan_en`` is free, so hold repair
-covers the shift paths. It also repairs functional paths between domains, which
+stays as it was. In the flow's constraints ``scan_en`` is free, and the
+functional ports carry the tester's ``scan_clk`` budgets beside their own, so
+hold repair covers the shift paths, through the ports too. It also repairs functional paths between domains, which
 ``scan_clk`` clocks through different trees in shift. Those buffers cost area
 but no function, because a flop takes SI in shift.
 

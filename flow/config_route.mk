@@ -14,10 +14,14 @@ export MIN_CLK_ROUTING_LAYER = M5
 export SKIP_REPORT_METRICS = 1
 
 # Timing repair
-# Repair stops a little past zero, because sign-off's extracted parasitics are not the estimates that
-# the flow repairs against. The fast corner joins at global routing (CORNERS, set in flow.mk).
+# Repair stops past zero, because sign-off's extracted parasitics are not the estimates that the flow
+# repairs against: on R7 extraction moved the worst pins by at least 19 ps of setup, 13 ps of hold and 39 ps
+# of slew from the estimates. Setup is mended after routing by threshold-voltage swaps (eco.tcl), which move no wire;
+# hold and slew are not, so their margins cover the estimate's error. The fast corner joins at global
+# routing (CORNERS, set in flow.mk).
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 20
+export SLEW_MARGIN        = 15
 export SLOW_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 

@@ -1,27 +1,28 @@
-# ECO on the routed database: repair against parasitics extracted from the routing
+# ECO on the routed database: threshold-voltage swaps against parasitics extracted from the routing
 #
 # Run by ORFS's 'run' target in the scan variant (flow.mk, target eco). Reads ECO_INPUT_DB (the routed,
 # filled database), extracts parasitics with the platform's OpenRCX rules, reads the flow's SDC again
-# with the tree built, and repairs at SS and FF together:
-#   - a buffer at every signal port that meets logic directly,
-#   - slew, capacitance and fanout (repair_design),
-#   - setup, then hold (repair_timing), with the flow's margins.
-# Cells that were not added, resized or moved keep their place: they are LOCKED around the legalisation.
-# The wires of every net whose pins changed are destroyed, and incremental global routing routes them
-# again. The result is 5_eco_repaired.odb with 6_1_fill.sdc in ECO_RESULTS_DIR; eco_route.tcl routes it
-# in a session of its own, because detailed routing beside the timing data outgrew the machine's 47 GB.
-# Each step's figures are printed on lines that start with 'ECO '.
+# with the tree built, and repairs setup at SS and FF together by swapping cells to a faster threshold
+# voltage only. An ASAP7 cell has the same outline in every flavour, so no cell moves and no wire
+# changes; the script stops if any cell's outline did. Hold, slew and capacitance are reported, not
+# repaired: their repair adds cells, and detailed routing on the routed database (run R8) flagged
+# 1.5 million violations and outgrew the machine. The result is 6_1_fill.odb and 6_1_fill.sdc in
+# ECO_RESULTS_DIR, from which ORFS writes the final report, netlist and GDS. Each figure is printed on
+# a line that starts with 'ECO '.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 
-foreach name {ECO_INPUT_DB ECO_RESULTS_DIR FLOW_TIMING_SDC RCX_RULES FILL_CELLS CORNERS MIN_BUF_CELL_AND_PORTS} {
+foreach name {ECO_INPUT_DB ECO_RESULTS_DIR FLOW_TIMING_SDC RCX_RULES CORNERS SETUP_SLACK_MARGIN} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "ECO: $name is not set"
   }
 }
 if {![file exists $::env(ECO_INPUT_DB)]} {
   error "ECO: no input database $::env(ECO_INPUT_DB)"
+}
+if {[llength $::env(CORNERS)] < 2} {
+  error "ECO: both corners must be loaded (CORNERS = slow fast)"
 }
 file mkdir $::env(ECO_RESULTS_DIR)
 
@@ -32,21 +33,16 @@ read_db $::env(ECO_INPUT_DB)
 set ::clock_tree_built 1
 source $::env(FLOW_TIMING_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-source_env_var_if_exists FASTROUTE_TCL
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 set_propagated_clock [all_clocks]
-
 set block [ord::get_db_block]
-if {[llength $::env(CORNERS)] < 2} {
-  error "ECO: both corners must be loaded (CORNERS = slow fast)"
-}
 
 # Parasitics from the routing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(ECO_RESULTS_DIR)/eco_input.spef
+set spef $::env(ECO_RESULTS_DIR)/eco.spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
@@ -65,117 +61,41 @@ proc eco_report {label} {
 
 eco_report before
 
-# What the database holds before the edits
+# Cells before the swaps
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-    [$inst getPlacementStatus]]
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight] \
+    [$inst getLocation]]
 }
 
-remove_fillers
-global_route -start_incremental
+# Setup by threshold-voltage swaps alone
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -verbose
 
-# Port buffers
-# A port that meets logic directly (an inserted scan input, say) gets a buffer next to its pin.
-set port_buffer [lindex $::env(MIN_BUF_CELL_AND_PORTS) 0]
-set buffered 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set port [get_ports [$bterm getName]]
-  if {[sta::is_clock_src [sta::get_port_pin $port]]} {
-    continue
-  }
-  set logic 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![regexp {^(BUF|HB)} [$master getName]]} {
-      set logic 1
-    }
-  }
-  if {!$logic} {
-    continue
-  }
-  set name [$bterm getName]
-  set clean [regsub -all {[^A-Za-z0-9_]} $name _]
-  set sta_net [get_nets [$net getName]]
-  insert_buffer -buffer_cell $port_buffer -net $sta_net \
-    -buffer_name eco_port_buffer_$clean -net_name eco_port_net_$clean
-  puts "ECO port buffer on $name"
-  incr buffered
-}
-puts "ECO port buffers added: $buffered"
-
-# Electrical, setup, hold
-# Slew is repaired 5% inside the limits, because the wires that the repair adds are estimated.
-repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing_helper -setup
-repair_timing_helper -hold
-
-# Legalisation of new and resized cells alone
-set locked {}
+# Every cell where it was, with its outline
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
-    continue
+    error "ECO: $name was added"
   }
-  lassign [dict get $before $name] master location status
-  if {$master eq [[$inst getMaster] getName] && $status eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  lassign [dict get $before $name] master width height location
+  set now [$inst getMaster]
+  if {[$now getWidth] != $width || [$now getHeight] != $height || [$inst getLocation] ne $location} {
+    error "ECO: $name changed its outline or place ($master to [$now getName])"
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# Nets whose pins changed: new, resized or moved cells and new nets
-set touched [dict create]
-set added 0
-set resized 0
-set moved 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] master location status
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
-      continue
-    }
-    if {$master ne [[$inst getMaster] getName]} {
-      incr resized
-    } else {
-      incr moved
-    }
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
+  if {[$now getName] ne $master} {
+    incr swapped
   }
 }
-set rerouted 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  incr rerouted
+if {[llength [$block getInsts]] != [dict size $before]} {
+  error "ECO: cells were removed"
 }
-puts "ECO cells added $added, resized $resized, moved $moved; nets rerouted $rerouted"
+puts "ECO cells swapped to another threshold voltage: $swapped"
 
-global_route -end_incremental -congestion_report_file $::env(ECO_RESULTS_DIR)/eco_congestion.rpt
+eco_report after
 
-# Figures after the repair, with the new nets' wires not yet estimated
-eco_report "after repair"
-
-orfs_write_db $::env(ECO_RESULTS_DIR)/5_eco_repaired.odb
+orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(ECO_RESULTS_DIR)/6_1_fill.sdc $::env(ECO_RESULTS_DIR)/6_final.sdc
-puts "ECO repair done"
+puts "ECO done"

@@ -31,7 +31,7 @@ FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 
-FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_route.tcl config_route.mk) $(FLOW_SDC)
+FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl config_route.mk) $(FLOW_SDC)
 FLOW_STAMP_final = $(FLOW_SOURCE)/final.tcl
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -128,23 +128,19 @@ $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO on the routed database (eco.tcl)
-# Repair against parasitics extracted from the routing, at SS and FF, with the SDC read afresh; the
-# result starts a flow variant of its own, from which ORFS writes the final report, netlist and GDS.
+# Setup repair by threshold-voltage swaps against parasitics extracted from the routing, at SS and FF,
+# with the SDC read afresh; the result starts a flow variant of its own, from which ORFS writes the
+# final report, netlist and GDS.
 # ORFS's run target pipes the log through tee, so success is read from the script's last line.
 
 $(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	rm -rf $(FLOW_FINAL_RESULTS)
 	mkdir -p $(FLOW_FINAL_RESULTS)
 	export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS); \
-	  $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=7_1_eco \
+	  $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  > /dev/null
-	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_1_eco.log
-	grep -q '^ECO repair done' $(FLOW_ECO_LOG)/7_1_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_1_eco.log; exit 1; }
-	export ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS); \
-	  $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_route.tcl RUN_LOG_NAME_STEM=7_2_eco_route > /dev/null
-	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_2_eco_route.log
-	grep -q '^ECO route done' $(FLOW_ECO_LOG)/7_2_eco_route.log || \
-	  { tail -30 $(FLOW_ECO_LOG)/7_2_eco_route.log; rm -f $@; exit 1; }
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_eco.log
+	grep -q '^ECO done' $(FLOW_ECO_LOG)/7_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_eco.log; rm -f $@; exit 1; }
 
 $(FLOW_FINAL_RESULTS)/6_final.gds: $(FLOW_FINAL_RESULTS)/6_1_fill.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS_FINAL) $(FLOW_CORNERS) do-6_report do-gds

@@ -234,10 +234,30 @@ proc place_near {inst anchor} {
   $inst setPlacementStatus PLACED
 }
 
+# A port's buffer goes inside the core, level with the port's pin
+proc place_by_port {inst bterm} {
+  set core [[ord::get_db_block] getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+  $inst setOrient R0
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
 set table {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lindex $chains $k]
-  set previous_net [port_net $block "scan_in\[$k\]"]
+  # Input buffer by the port
+  # Each scan input reaches its chain through a buffer of its own, as every switching port does.
+  set port [$block findBTerm "scan_in\[$k\]"]
+  set in_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$k"]
+  set in_net [odb::dbNet_create $block "scan_in_buffer_${k}_y"]
+  [$in_buffer findITerm A] connect [port_net $block "scan_in\[$k\]"]
+  [$in_buffer findITerm Y] connect $in_net
+  place_by_port $in_buffer $port
+  lappend new_insts $in_buffer
+  set previous_net $in_net
   set previous NULL
   set latches 0
   set domains {}
