@@ -590,13 +590,12 @@ pins, a stage of about 23 ps at a time until each group is within 10 ps of its
 plan. The SDC is then read again with
 ``::clock_tree_built`` set, so that the port budgets count from the built tree,
 and timing is repaired at SS. From global routing on, repair sees SS and FF
-together, with 5 ps of setup and 10 ps of hold margin over the limits. After
-detailed routing an ECO stage (``flow/eco.tcl``, ``flow/eco_route.tcl``)
-extracts the routing's parasitics, reads the SDC again, and repairs port
-buffers, slew, setup and hold at SS and FF against them, with the same margins.
-Only new and resized cells are legalised, the nets whose pins changed are routed
-again, and fill is placed; the final database is its result (flow variant
-``eco``).
+together, with 5 ps of setup margin, 20 ps of hold margin and 15% of slew margin
+over the limits; the hold and slew margins cover what extraction moved on R7.
+After detailed routing an ECO stage (``flow/eco.tcl``) extracts the routing's
+parasitics, reads the SDC again, and repairs setup at SS and FF by
+threshold-voltage swaps alone, which move no cell and no wire. The final
+database is its result (flow variant ``eco``).
 ``flow/clock_report.tcl`` measures insertion, skew and every offset against the
 mean arrival at unscheduled registers, at one corner a run.
 
@@ -646,7 +645,9 @@ alternately east and west. Chain 0 passes from clk_ref to clk_fab to clk_core
 through two DLLx1 lockup latches, and the other 15 chains are all clk_core. A
 synchroniser's first stage is never the last flop of a chain or the flop ahead of
 a lockup latch, because its output must feed only the second stage. The two
-reset synchroniser flops (DFFASRHQNx1) are not scanned.
+reset synchroniser flops (DFFASRHQNx1) are not scanned. Each ``scan_in`` port
+reaches its chain through a BUFx2 beside the port, and each chain ends in a BUFx2
+into its ``scan_out`` port.
 
 The stitched database starts its own flow variant (``scan``), so that placement
 stays as it was. In the flow's constraints ``scan_en`` is free, and the

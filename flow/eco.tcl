@@ -70,7 +70,13 @@ foreach inst [$block getInsts] {
 }
 
 # Setup by threshold-voltage swaps alone
+# A swap tells the global router that the cell's nets changed, and without an incremental session open
+# that callback crashes (signal 11 in addDirtyNet), so the swaps run inside one. Its new global routes
+# change no wire.
+source_env_var_if_exists FASTROUTE_TCL
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -verbose
+global_route -end_incremental
 
 # Every cell where it was, with its outline
 set swapped 0

@@ -64,6 +64,14 @@ name = ["rst_ref_n"]
 modes = ["func"]
 input_ns = [0.5, 3.0]
 
+# In functional use the tester is off: scan_in is held and scan_out is not read, so these budgets only
+# give each scan port a bound (constraints/func_scan.sdc)
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # The tester drives and samples scan ports against scan_clk
 [[timing.port]]
 name = ["*"]

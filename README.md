@@ -74,7 +74,7 @@ with its standard library.
 | `make cases` | regenerates tests/cases/ from the model |
 | `make synth`, `floorplan`, `place` | the flow to placement, stage by stage, into build/flow/ |
 | `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global and detailed routing with fill |
-| `make eco`, `final` | the ECO on the routed database (repair against extracted parasitics, rerouting, fill), then the final report, netlist and GDS |
+| `make eco`, `final` | the ECO on the routed database (setup repair by threshold-voltage swaps against extracted parasitics), then the final report, netlist and GDS |
 | `make signoff` | the flow to GDS, the whole `signoff run` in both modes at SS, TT and FF, then `make scan`, `xprop` and `targets` on its parasitics |
 | `make scan` | the chain check and the shift simulation on the final database and netlist |
 | `make xprop` | the four-state reset simulation in Icarus on the final netlist |
