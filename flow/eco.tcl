@@ -6,9 +6,10 @@
 # voltage only. An ASAP7 cell has the same outline in every flavour, so no cell moves and no wire
 # changes; the script stops if any cell's outline did. Hold, slew and capacitance are reported, not
 # repaired: their repair adds cells, and detailed routing on the routed database (run R8) flagged
-# 1.5 million violations and outgrew the machine. The result is 6_1_fill.odb and 6_1_fill.sdc in
-# ECO_RESULTS_DIR, from which ORFS writes the final report, netlist and GDS. Each figure is printed on
-# a line that starts with 'ECO '.
+# 1.5 million violations and outgrew the machine. Swaps made here lose their nets' wires (the
+# resizer's swaps go through the global router's callbacks), so this session writes only the list of
+# swaps (eco_swaps.tcl) and the SDC; eco_apply.tcl makes the swaps on the routed database in a session
+# of its own. Each figure is printed on a line that starts with 'ECO '.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -71,15 +72,15 @@ foreach inst [$block getInsts] {
 
 # Setup by threshold-voltage swaps alone
 # A swap tells the global router that the cell's nets changed, and without an incremental session open
-# that callback crashes (signal 11 in addDirtyNet), so the swaps run inside one. Its new global routes
-# change no wire.
-source_env_var_if_exists FASTROUTE_TCL
+# that callback crashes (signal 11 in addDirtyNet, with or without the platform's routing setup). In one,
+# the swapped cell's nets lose their wires (seen on R9), so nothing of this session's database is kept.
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -sequence vt_swap -verbose
-global_route -end_incremental
 
-# Every cell where it was, with its outline
+# Every cell where it was, with its outline; the swaps as a list
 set swapped 0
+set swaps [open $::env(ECO_RESULTS_DIR)/eco_swaps.tcl w]
+puts $swaps "# Threshold-voltage swaps of the ECO (written by flow/eco.tcl, read by flow/eco_apply.tcl)"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -91,9 +92,11 @@ foreach inst [$block getInsts] {
     error "ECO: $name changed its outline or place ($master to [$now getName])"
   }
   if {[$now getName] ne $master} {
+    puts $swaps [list eco_swap $name $master [$now getName]]
     incr swapped
   }
 }
+close $swaps
 if {[llength [$block getInsts]] != [dict size $before]} {
   error "ECO: cells were removed"
 }
@@ -101,7 +104,6 @@ puts "ECO cells swapped to another threshold voltage: $swapped"
 
 eco_report after
 
-orfs_write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(ECO_RESULTS_DIR)/6_1_fill.sdc
 file copy -force $::env(ECO_RESULTS_DIR)/6_1_fill.sdc $::env(ECO_RESULTS_DIR)/6_final.sdc
 puts "ECO done"

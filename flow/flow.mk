@@ -31,7 +31,7 @@ FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 
-FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl config_route.mk) $(FLOW_SDC)
+FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_apply.tcl config_route.mk) $(FLOW_SDC)
 FLOW_STAMP_final = $(FLOW_SOURCE)/final.tcl
 
 $(FLOW_STAMPS)/%.sha: FORCE
@@ -140,7 +140,12 @@ $(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAM
 	  $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl RUN_LOG_NAME_STEM=7_eco \
 	  > /dev/null
 	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_eco.log
-	grep -q '^ECO done' $(FLOW_ECO_LOG)/7_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_eco.log; rm -f $@; exit 1; }
+	grep -q '^ECO done' $(FLOW_ECO_LOG)/7_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_eco.log; exit 1; }
+	export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS); \
+	  $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_apply.tcl RUN_LOG_NAME_STEM=7_eco_apply > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_eco_apply.log
+	grep -q '^ECO apply done' $(FLOW_ECO_LOG)/7_eco_apply.log || \
+	  { tail -30 $(FLOW_ECO_LOG)/7_eco_apply.log; rm -f $@; exit 1; }
 
 $(FLOW_FINAL_RESULTS)/6_final.gds: $(FLOW_FINAL_RESULTS)/6_1_fill.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS_FINAL) $(FLOW_CORNERS) do-6_report do-gds
