@@ -6,7 +6,7 @@ R8 ran the ECO stage on R7's routed database (``build/flow/results/asap7/adige_l
 of commit 21a8e86), with ``make eco`` and ``make final`` told to keep that database
 (``-o .../scan/5_route.odb``), so that only the ECO and the final report ran. The stages before it are
 R7's, built with the flow SDC of that commit, which had no ``scan_clk`` budgets on functional ports. Three
-forms of the ECO were tried; the last is the one committed (7650aad).
+forms of the ECO were tried; the last one was committed at 7650aad and corrected after R9.
 
 Trial 1: repair with new cells, routing in the same session (09029be)
 ----------------------------------------------------------------------
@@ -82,5 +82,11 @@ Sign-off on R8 (timing groups only)
   functional ``scan_out`` budget makes a port register. R9's chains end on no result register;
 - unchanged from R7: hold/func/FF -3.2 ps (2 endpoints), the shift-mode holds (-76.8 ps on
   ``ahb_hrdata``, -26.5 ps on ``pcs_data``), 28 slew pins and ``scan_in[0]``'s port buffer.
+
+R9 later showed that the incremental global-routing session took the wires off the swapped cells'
+nets and left them open (sign-off's parasitics and LVS checks found 4 open nets on R9's one swap).
+R8's partial run did not include those checks, so its 4 swapped cells' nets were most likely open
+too, and its slack figures read them without extracted wires. The committed ECO opens no
+global-routing session.
 
 R8's database is not the project's result: its stages before the ECO came from an older flow SDC.

@@ -4,7 +4,7 @@ Runs
 
 Every run of the flow that decided something, at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainties. Slack at placement uses ideal clocks and placement parasitics, and slack
-of R7 the parasitics that sign-off extracted. Hold is at SS and FF where both are given.
+of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where both are given.
 
 .. list-table::
    :header-rows: 1
@@ -99,3 +99,23 @@ of R7 the parasitics that sign-off extracted. Hold is at SS and FF where both ar
      - 0 (router); DRC and LVS pass
      - 17,393 cells, hold buffers 303.5
      - R7: routed database and whole sign-off
+   * - R8
+     - 5adb29a (ECO), R7 before it
+     - ECO on R7's routed database: trials with new cells, then threshold-voltage swaps only
+     - 121,694 (4 cells swapped)
+     - +17.2 / 0 (sign-off, extracted)
+     - SS +0.9; FF -3.2 (2 endpoints); shift -76.7 (outputs), unchanged
+     - not run
+     - router trials stopped at 1.5 million violations; final database has R7's wires
+     - unchanged
+     - R8: ECO trials on the routed database of R7
+   * - R9
+     - 7650aad (flow), ec1cc3c (ECO)
+     - whole flow from synthesis to GDS with the ECO; partial sign-off runs
+     - 117,667 after synthesis; 133,418 standard cells final
+     - +5.6 / 0 (extracted; -2.3 before the ECO's one swap)
+     - SS +20.7; FF -1.6 (3 endpoints), both modes
+     - none at global routing
+     - 0 (router); LVS passes, DRC not run
+     - hold buffers 1,045.0 (14,335 cells)
+     - R9: the whole flow again, with the ECO and margins

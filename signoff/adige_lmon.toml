@@ -97,7 +97,7 @@ reason = "the slave answers every transfer alike, so burst type, protection, loc
 scheme = "synchroniser"
 from = ["control.*_crossing.request_toggle", "control.*_crossing.ack_toggle", "control.tick_crossing.event_toggle",
   "control.*_reset_delay.rst_span", "control.*_crossing.src_span_synchroniser.q",
-  "control.*_crossing.dst_span_synchroniser.q", "deskew.aligned", "g_lane*.lane.lane_locked"]
+  "deskew.aligned", "g_lane*.lane.lane_locked"]
 reason = "request and acknowledge toggles, each domain's reset span and the STATUS levels, each into a two-flop synchroniser"
 
 # Request and response words are held from before their toggle until the acknowledge returns.
