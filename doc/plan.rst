@@ -320,6 +320,13 @@ real area. At 53% utilisation and 1.4:1 the floorplan gives a die of
 229.8 x 164.2 um and a core of 227.7 x 162.0 um (36,882 um2); the run record
 in runs/ gives the run.
 
+RTL freeze: the RTL is frozen at commit a9dd2b7. The floorplan that the 53%
+starting utilisation gave, as built since run R2, has a die of 229.07 x
+163.62 um (37,480.1 um2) and a core of 36,636.6 um2. From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test; later runs
+changed the synthesis settings (register names, state-machine encoding) and
+not the RTL.
+
 Pins
 ----
 

@@ -107,7 +107,8 @@ Closed:
   the review table;
 - the reference model and the twelve bench cases it generates;
 - the whole RTL at full size, with all 18 macros behind their wrappers and DATA_VLS set to 4 from the
-  trial synthesis; the RTL is frozen at commit a9dd2b7 and coverage runs in CI;
+  trial synthesis; the RTL is frozen at commit a9dd2b7 (die 229.07 x 163.62 um, 37,480.1 um2) and
+  coverage runs in CI;
 - the testbench: every run passes on the RTL and on the synthesised and final netlists (R7), mutants and
   coverage pass;
 - the flow to GDS from a clean checkout: synthesis that keeps the RTL's register names, scan stitching
