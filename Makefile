@@ -142,15 +142,16 @@ macro-views:
 	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 # Whole sign-off: the flow to GDS, the command in both modes at both corners, then the project's own
-# checks on the same database with the parasitics that the command extracted. Every step runs.
+# checks on the same database with the parasitics that the command extracted, and the hand-off views.
+# Every step runs.
 SIGNOFF_OUT = $(BUILD)/signoff/adige_lmon
 
 signoff: final macro-views
 	@failed=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) || failed=$$((failed+1)); \
-	for step in scan xprop targets; do \
+	for step in scan xprop targets views views-check; do \
 	  $(MAKE) --no-print-directory $$step CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef \
 	    CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef || failed=$$((failed+1)); \
 	done; \
-	echo "signoff: $$failed of 4 steps failed"; \
+	echo "signoff: $$failed of 6 steps failed"; \
 	test $$failed -eq 0
