@@ -26,9 +26,12 @@ Ports
 =====
 
 Every data port is timed on one clock. Input and output delays are given as
-minimum and maximum, relative to the rising edge of that clock at its pin.
+minimum and maximum, relative to the rising edge of that clock at the block's
+registers: before the clock tree is built that is the edge at the clock pin, and
+after it the mean arrival of the clock at the domain's registers. The other side
+is then expected to clock its own register at that same instant.
 
-Every input is driven in constraints by a BUFx4_ASAP7_75t_R and every output
+Every input is driven in constraints by a BUFx4_ASAP7_75t_L and every output
 drives 10 fF. The neighbouring blocks are expected to register or buffer their
 side of each signal right at their pins, and BUFx4 is the mid-strength buffer
 that a block places there. Its input capacitance is about 0.51 fF, close to a
@@ -286,10 +289,10 @@ Budgets not set by the target list are derived as follows.
 ``peer_`` ports run between two identical instances that sit side by side,
 on one PLL, with a register at both ends and no logic between the pins. The
 clk_core period is split evenly between the sender and the receiver, so each
-instance gets an output delay of 500 ps and an input delay of 500 ps. The output
-side is the tighter one, because the sender launches after its own clock
-insertion delay (up to 350 ps), so the ``peer_out`` registers are placed at their
-pins.
+instance gets an output delay of 500 ps and an input delay of 500 ps. Both
+budgets count from the mean clk_core arrival at the registers, so the two
+instances' trees must deliver clk_core at the same time, and the ``peer_out``
+registers are placed at their pins to keep the output side short.
 
 ``rst_ref_n`` comes from a clk_ref register in the transponder. The maximum of
 3.0 ns leaves 3.4 ns of the 6.4 ns period, less uncertainty, to spread the
