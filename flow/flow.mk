@@ -18,7 +18,7 @@ FLOW_ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts grt route eco final FORCE
+.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts grt route eco eco-cells final FORCE
 
 # Content stamps
 # A fresh checkout gives every file a new date, so each stage waits on a stamp that is rewritten only when
@@ -31,7 +31,8 @@ FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 
-FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco_cells.tcl eco_cells_extract.tcl eco_cells_route.tcl \
+FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_apply.tcl config_route.mk) $(FLOW_SDC)
+FLOW_STAMP_eco_cells = $(addprefix $(FLOW_SOURCE)/,eco_cells.tcl eco_cells_extract.tcl eco_cells_route.tcl \
 	config_route.mk) $(FLOW_SDC)
 FLOW_STAMP_final = $(FLOW_SOURCE)/final.tcl
 
@@ -135,26 +136,49 @@ $(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb
 $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# ECO on the routed database (eco_cells_extract.tcl, eco_cells.tcl, eco_cells_route.tcl)
-# Parasitics are extracted in a session of their own, because extraction rewrites the wires in the
-# database. The edits (setup swaps, hold buffers) read that SPEF at SS and FF and give the touched nets
-# new guides; the router runs alone, because it takes about 40 GB. The last session extracts the result.
+# ECO on the routed database (eco.tcl, eco_apply.tcl)
+# Setup is repaired by threshold-voltage swaps against parasitics extracted from the routing, at SS and
+# FF with the SDC read again. A swap keeps the cell's outline, so the routing stays as it is: the first
+# session writes the list of swaps, the second makes them on the routed database. The result starts a
+# flow variant of its own, from which ORFS writes the final report, netlist and GDS.
 # ORFS's run target pipes the log through tee, so success is read from each script's last line.
 FLOW_ECO_ENV = export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS)
-
-define FLOW_ECO_RUN
-	$(FLOW_ECO_ENV) $(3); $(FLOW_ORFS_ROUTE) $(4) run RUN_SCRIPT=$(FLOW_SOURCE)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
-	grep -E '^ECO ' $(FLOW_ECO_LOG)/$(2).log
-	grep -q '^ECO .*done' $(FLOW_ECO_LOG)/$(2).log || { tail -30 $(FLOW_ECO_LOG)/$(2).log; rm -f $$@; exit 1; }
-endef
 
 $(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
 	rm -rf $(FLOW_FINAL_RESULTS)
 	mkdir -p $(FLOW_FINAL_RESULTS)
-	$(call FLOW_ECO_RUN,eco_cells_extract.tcl,7_1_eco_before,ECO_CELLS_REPORT=before,$(FLOW_CORNERS))
-	$(call FLOW_ECO_RUN,eco_cells.tcl,7_2_eco_cells,,$(FLOW_CORNERS))
-	$(call FLOW_ECO_RUN,eco_cells_route.tcl,7_3_eco_route,,)
-	$(call FLOW_ECO_RUN,eco_cells_extract.tcl,7_4_eco_after,ECO_CELLS_REPORT=after,$(FLOW_CORNERS))
+	$(FLOW_ECO_ENV); $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl \
+	  RUN_LOG_NAME_STEM=7_eco > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_eco.log
+	grep -q '^ECO done' $(FLOW_ECO_LOG)/7_eco.log || { tail -30 $(FLOW_ECO_LOG)/7_eco.log; exit 1; }
+	$(FLOW_ECO_ENV); $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_apply.tcl \
+	  RUN_LOG_NAME_STEM=7_eco_apply > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_eco_apply.log
+	grep -q '^ECO apply done' $(FLOW_ECO_LOG)/7_eco_apply.log || \
+	  { tail -30 $(FLOW_ECO_LOG)/7_eco_apply.log; rm -f $@; exit 1; }
+
+# ECO with new cells (eco_cells_extract.tcl, eco_cells.tcl, eco_cells_route.tcl), outside the main chain
+# Hold buffers need the router on the routed database. On R12 the routing session took 38 GB and
+# still had 1,042 violations after its second pass (43 minutes), so the flow does not wait on it. Its
+# results go to a variant of their own.
+FLOW_ECO_CELLS_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/eco_cells
+FLOW_ECO_CELLS_ENV = export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_ECO_CELLS_RESULTS)
+
+define FLOW_ECO_CELLS_RUN
+	$(FLOW_ECO_CELLS_ENV) $(3); $(FLOW_ORFS_ROUTE) $(4) run RUN_SCRIPT=$(FLOW_SOURCE)/$(1) RUN_LOG_NAME_STEM=$(2) > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/$(2).log
+	grep -q '^ECO .*done' $(FLOW_ECO_LOG)/$(2).log || { tail -30 $(FLOW_ECO_LOG)/$(2).log; rm -f $$@; exit 1; }
+endef
+
+eco-cells: $(FLOW_ECO_CELLS_RESULTS)/6_1_fill.odb
+
+$(FLOW_ECO_CELLS_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco_cells.sha
+	rm -rf $(FLOW_ECO_CELLS_RESULTS)
+	mkdir -p $(FLOW_ECO_CELLS_RESULTS)
+	$(call FLOW_ECO_CELLS_RUN,eco_cells_extract.tcl,7_1_eco_before,ECO_CELLS_REPORT=before,$(FLOW_CORNERS))
+	$(call FLOW_ECO_CELLS_RUN,eco_cells.tcl,7_2_eco_cells,,$(FLOW_CORNERS))
+	$(call FLOW_ECO_CELLS_RUN,eco_cells_route.tcl,7_3_eco_route,,)
+	$(call FLOW_ECO_CELLS_RUN,eco_cells_extract.tcl,7_4_eco_after,ECO_CELLS_REPORT=after,$(FLOW_CORNERS))
 
 $(FLOW_FINAL_RESULTS)/6_final.gds: $(FLOW_FINAL_RESULTS)/6_1_fill.odb $(FLOW_STAMPS)/final.sha
 	$(FLOW_ORFS_FINAL) $(FLOW_CORNERS) do-6_report do-gds
