@@ -709,13 +709,16 @@ together, with 5 ps of setup margin, 15 ps of hold margin and 15% of slew
 margin over the limits. The hold margin comes from R9: on the endpoints that
 repair had left at its margin, extraction took at most 8.5 ps of FF hold, and
 at most 14.4 ps on those up to 20 ps above it (``flow/parasitic_correlation.tcl``).
-After detailed routing an ECO stage extracts the routing's parasitics in a
-session of its own, because OpenRCX rewrites every net's wires in the database.
-A second session reads that SPEF at SS and FF with the SDC read again, repairs
-setup by threshold-voltage swaps and hold by new buffers (3 ps of margin),
-legalises only the new cells and gives the touched nets new guides. A third
-session routes those nets alone, and a fourth extracts the result. The final
-database is its result (flow variant ``eco``).
+After detailed routing an ECO stage extracts the routing's parasitics, reads
+the SDC again at SS and FF, and repairs setup by threshold-voltage swaps alone.
+A swap keeps the cell's outline and its wires, so the routing stays as it is.
+The swaps are chosen in one session and made on the routed database in another,
+because OpenRCX rewrites every net's wires in the database it extracts. The
+final database is the result (flow variant ``eco``). An ECO that also adds hold
+buffers exists as its own target (``make eco-cells``: extraction, repair, a
+routing session for the touched nets, extraction again), but it is not in the
+main chain, because its routing session on R12 still had 1,042 violations after
+two passes (43 minutes at 38 GB), where R12's hold needed no new cells.
 ``flow/clock_report.tcl`` measures insertion, skew and every offset against the
 mean arrival at unscheduled registers, at one corner a run.
 

@@ -82,7 +82,8 @@ with its standard library.
 | `make cases` | regenerates tests/cases/ from the model |
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to global or detailed placement, stage by stage, into build/flow/ |
 | `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global and detailed routing with fill |
-| `make eco`, `final` | the ECO on the routed database (extraction in a session of its own, setup swaps and hold buffers against it, routing of the touched nets alone, extraction again), then the final report, netlist and GDS |
+| `make eco`, `final` | the ECO on the routed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
+| `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
 | `make signoff` | the flow to GDS, the whole `signoff run` in both modes at SS, TT and FF, then `make scan`, `xprop` and `targets` on its parasitics, and `make views` and `views-check` |
 | `make scan`, `scan-selftest` | the chain check and the shift simulation on the final database and netlist, and both on a copy with a broken chain |
 | `make xprop` | the four-state reset simulation in Icarus on the final netlist |
