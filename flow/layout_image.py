@@ -21,7 +21,7 @@ UNITS = [
     ("credit", "credit", 0xe377c2, ("credit.",)),
     ("lane_banks", "lane banks", 0x31a354, ("g_lane_bank[",)),
     ("flow_banks", "flow banks", 0xbcbd22, ("g_flow_bank[",)),
-    ("error_bank", "error bank", 0xd62728, ("error_bank.",)),
+    ("error_bank", "error bank", 0xd62728, ("error_bank.", "error_front.")),
     ("passthru", "pass-through", 0x8c564b, ("passthru.",)),
     ("control", "control, AHB, crossings", 0x17becf,
      ("control.", "snapshot_ctl.", "core_reset_sync.", "core_reset_stretch.", "core_clock_mux.",
