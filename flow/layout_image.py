@@ -20,7 +20,7 @@ UNITS = [
     ("parser", "parser and CRC", 0xf28e2b, ("parser.",)),
     ("credit", "credit", 0xe377c2, ("credit.",)),
     ("lane_banks", "lane banks", 0x31a354, ("g_lane_bank[",)),
-    ("flow_banks", "flow banks", 0xbcbd22, ("g_flow_bank[",)),
+    ("flow_banks", "flow banks", 0xbcbd22, ("g_flow_bank[", "flow_in_", "flow_combined_")),
     ("error_bank", "error bank", 0xd62728, ("error_bank.", "error_front.")),
     ("passthru", "pass-through", 0x8c564b, ("passthru.",)),
     ("control", "control, AHB, crossings", 0x17becf,
