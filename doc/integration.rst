@@ -90,7 +90,7 @@ carries its own synchronisers.
 
 Each clock reaches the block's registers through its own mux and tree. The table
 gives the mean arrival at those registers, counted from the clock pin, in the
-release layout. Every port budget below counts from this arrival and not from
+release layout (run R12). Every port budget below counts from this arrival and not from
 the pin.
 
 .. list-table::
@@ -101,17 +101,17 @@ the pin.
      - insertion at SS
      - insertion at FF
    * - ``clk_core``
-     - @R12:insertion_core_ss@ ps
-     - @R12:insertion_core_ff@ ps
+     - 349.0 ps
+     - 207.2 ps
    * - ``clk_fab``
-     - @R12:insertion_fab_ss@ ps
-     - @R12:insertion_fab_ff@ ps
+     - 126.2 ps
+     - 73.9 ps
    * - ``clk_ref``
-     - @R12:insertion_ref_ss@ ps
-     - @R12:insertion_ref_ff@ ps
+     - 216.9 ps
+     - 143.9 ps
    * - ``scan_clk`` (shift)
-     - @R12:insertion_scan_ss@ ps
-     - @R12:insertion_scan_ff@ ps
+     - 484.4 ps
+     - 289.6 ps
 
 The top's clock trees must treat each block clock pin as a sink with this
 insertion of its own, so that the register on the other side of an interface is
@@ -400,7 +400,7 @@ deskewed word every two cycles) on the final netlist, with
 clk_core at 1 GHz and extracted parasitics. The static IR drop is taken at that
 power, with each rail fed at its M9 pins, and the block's limit is 2% per rail.
 The transponder grid above adds its own drop, so the chip budget must allow for
-both.
+both. The figures below are from run R12's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -409,15 +409,15 @@ both.
    * - figure
      - value
    * - standard cells
-     - @R12:power_cells_mw@ mW
+     - 47.4 mW
    * - register files (estimate, below)
      - 20.4 mW
    * - total
-     - @R12:power_total_mw@ mW
+     - 67.8 mW
    * - static drop on VDD
-     - @R12:ir_vdd_mv@ mV (@R12:ir_vdd_pct@%)
+     - 10.5 mV (1.50%)
    * - static drop on VSS
-     - @R12:ir_vss_mv@ mV (@R12:ir_vss_pct@%)
+     - 6.4 mV (0.91%)
 
 No characterised power exists for the register-file macros. The power and
 IR-drop figures use the estimates below, so every figure built on them is an
@@ -470,11 +470,11 @@ BUFx2 beside its ports.
      - clk_core
      - none
 
-The chains hold @R12:scan_flops@ flops in all, split as evenly as possible with
-the longer chains first, so the longest has @R12:chain_longest@ flops. The scan
+The chains hold 18,987 flops in all, split as evenly as possible with
+the longer chains first, so the longest has 1,187 flops. The scan
 flops have an inverting output only, so a chain inverts its data when it holds an
-odd number of inverting cells, flops included. In the release layout the chains
-that invert are @R12:inverting_chains@. ``make scan`` writes the chain table of
+odd number of inverting cells, flops included. In the release layout (run R12) the chains
+that invert are 0 to 10 (1,187 flops each), and chains 11 to 15 (1,186 flops) pass their data unchanged. ``make scan`` writes the chain table of
 the final database, with each chain's length and inversions
 (build/scan/final_chains.tsv).
 
@@ -588,85 +588,85 @@ and shows the hold optimism above.
      - block FF
    * - ``pcs_data[0]``
      - setup
-     - @R12:pcs_setup_model_ss@
-     - @R12:pcs_setup_block_ss@
-     - @R12:pcs_setup_model_ff@
-     - @R12:pcs_setup_block_ff@
+     - -108.1
+     - -108.1
+     - -76.1
+     - -76.1
    * - ``pcs_data[0]``
      - hold
-     - @R12:pcs_hold_model_ss@
-     - @R12:pcs_hold_block_ss@
-     - @R12:pcs_hold_model_ff@
-     - @R12:pcs_hold_block_ff@
+     - 188.5
+     - 188.5
+     - 136.3
+     - 136.3
    * - ``peer_in_valid``
      - setup
-     - @R12:peer_in_setup_model_ss@
-     - @R12:peer_in_setup_block_ss@
-     - @R12:peer_in_setup_model_ff@
-     - @R12:peer_in_setup_block_ff@
+     - -179.6
+     - -179.6
+     - -121.1
+     - -121.1
    * - ``peer_in_valid``
      - hold
-     - @R12:peer_in_hold_model_ss@
-     - @R12:peer_in_hold_block_ss@
-     - @R12:peer_in_hold_model_ff@
-     - @R12:peer_in_hold_block_ff@
+     - 222.1
+     - 222.1
+     - 145.1
+     - 145.1
    * - ``ahb_haddr[0]``
      - setup
-     - @R12:haddr_setup_model_ss@
-     - @R12:haddr_setup_block_ss@
-     - @R12:haddr_setup_model_ff@
-     - @R12:haddr_setup_block_ff@
+     - 464.4
+     - 464.4
+     - 222.4
+     - 222.4
    * - ``ahb_haddr[0]``
      - hold
-     - @R12:haddr_hold_model_ss@
-     - @R12:haddr_hold_block_ss@
-     - @R12:haddr_hold_model_ff@
-     - @R12:haddr_hold_block_ff@
+     - 14.4
+     - 14.4
+     - 19.6
+     - 19.6
    * - ``rst_ref_n``
      - setup
-     - @R12:rst_ref_setup_model_ss@
-     - @R12:rst_ref_setup_block_ss@
-     - @R12:rst_ref_setup_model_ff@
-     - @R12:rst_ref_setup_block_ff@
+     - 237.6
+     - 237.6
+     - 115.2
+     - 115.2
    * - ``rst_ref_n``
      - hold
-     - @R12:rst_ref_hold_model_ss@
-     - @R12:rst_ref_hold_block_ss@
-     - @R12:rst_ref_hold_model_ff@
-     - @R12:rst_ref_hold_block_ff@
+     - 99.6
+     - 99.6
+     - 68.4
+     - 68.5
    * - ``dsp_data[0]``
      - clock to output, latest
-     - @R12:dsp_late_model_ss@
-     - @R12:dsp_late_block_ss@
-     - @R12:dsp_late_model_ff@
-     - @R12:dsp_late_block_ff@
+     - 473.7
+     - 480.1
+     - 275.6
+     - 279.1
    * - ``dsp_data[0]``
      - clock to output, earliest
-     - @R12:dsp_early_model_ss@
-     - @R12:dsp_early_block_ss@
-     - @R12:dsp_early_model_ff@
-     - @R12:dsp_early_block_ff@
+     - 473.7
+     - 454.2
+     - 275.6
+     - 268.5
    * - ``peer_out_valid``
      - clock to output, latest
-     - @R12:peer_out_late_model_ss@
-     - @R12:peer_out_late_block_ss@
-     - @R12:peer_out_late_model_ff@
-     - @R12:peer_out_late_block_ff@
+     - 574.5
+     - 575.4
+     - 319.3
+     - 319.9
    * - ``peer_out_valid``
      - clock to output, earliest
-     - @R12:peer_out_early_model_ss@
-     - @R12:peer_out_early_block_ss@
-     - @R12:peer_out_early_model_ff@
-     - @R12:peer_out_early_block_ff@
+     - 574.5
+     - 547.2
+     - 319.3
+     - 309.6
    * - ``ahb_hrdata[0]``
      - clock to output, latest
-     - @R12:hrdata_late_model_ss@
-     - @R12:hrdata_late_block_ss@
-     - @R12:hrdata_late_model_ff@
-     - @R12:hrdata_late_block_ff@
+     - 477.1
+     - 480.8
+     - 241.2
+     - 243.2
    * - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - @R12:hrdata_early_model_ss@
-     - @R12:hrdata_early_block_ss@
-     - @R12:hrdata_early_model_ff@
-     - @R12:hrdata_early_block_ff@
+     - 477.1
+     - 439.9
+     - 241.2
+     - 231.4

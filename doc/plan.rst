@@ -689,6 +689,316 @@ The offsets, the 164-bit pass-through running past 18 macros, and short scan
 paths carry the hold risk at FF. The schedule is fixed from the first placed
 timing, and its measured values are part of the hand-off.
 
+Measured offsets
+~~~~~~~~~~~~~~~~
+
+The schedule as measured on the release layout (run R12), with sign-off's extracted parasitics, is
+below, in ps against the mean arrival at the unscheduled registers (346.8 ps at SS and 205.8 ps at
+FF). Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
+writes the same table as a plain text file for the hand-off. The SS extraction serves both corners,
+because the platform's rules hold one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - sinks
+     - plan SS
+     - SS
+     - range SS
+     - plan FF
+     - FF
+     - range FF
+     - within plan
+   * - ``error_bank.large_ram.ram.sram``
+     - 2
+     - -60
+     - -64.1
+     - -64.2..-64.0
+     - -33
+     - -35.0
+     - -35.0..-34.9
+     - yes
+   * - ``g_flow_bank[0].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -66.8
+     - -66.9..-66.8
+     - -33
+     - -37.7
+     - -37.7..-37.6
+     - yes
+   * - ``g_flow_bank[1].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -51.2
+     - -51.2..-51.1
+     - -33
+     - -30.8
+     - -30.8..-30.7
+     - yes
+   * - ``g_flow_bank[2].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -50.0
+     - -50.4..-49.5
+     - -33
+     - -31.4
+     - -31.9..-31.0
+     - yes
+   * - ``g_flow_bank[3].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -51.7
+     - -52.1..-51.2
+     - -33
+     - -33.4
+     - -33.8..-33.0
+     - yes
+   * - ``g_flow_bank[4].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -53.0
+     - -53.0..-53.0
+     - -33
+     - -34.8
+     - -34.9..-34.8
+     - yes
+   * - ``g_lane_bank[0].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -53.0
+     - -53.0..-52.9
+     - -33
+     - -36.1
+     - -36.1..-36.1
+     - yes
+   * - ``g_lane_bank[0].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -55.0
+     - -55.1..-55.0
+     - -33
+     - -38.3
+     - -38.4..-38.3
+     - yes
+   * - ``g_lane_bank[1].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -53.4
+     - -53.4..-53.4
+     - -33
+     - -36.6
+     - -36.6..-36.6
+     - yes
+   * - ``g_lane_bank[1].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -51.5
+     - -51.5..-51.5
+     - -33
+     - -31.9
+     - -31.9..-31.8
+     - yes
+   * - ``g_lane_bank[2].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -47.4
+     - -47.4..-47.4
+     - -33
+     - -27.2
+     - -27.3..-27.2
+     - yes
+   * - ``g_lane_bank[2].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -50.7
+     - -50.7..-50.7
+     - -33
+     - -30.6
+     - -30.6..-30.5
+     - yes
+   * - ``g_lane_bank[3].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -49.0
+     - -49.1..-49.0
+     - -33
+     - -29.9
+     - -29.9..-29.8
+     - yes
+   * - ``g_lane_bank[3].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -49.5
+     - -49.9..-49.0
+     - -33
+     - -30.2
+     - -30.7..-29.8
+     - yes
+   * - ``deskew.lanes[0].write_side.fifo.sram``
+     - 1
+     - +0
+     - +1.5
+     - +1.5..+1.5
+     - +0
+     - +2.6
+     - +2.6..+2.6
+     - yes
+   * - ``deskew.lanes[1].write_side.fifo.sram``
+     - 1
+     - +0
+     - -2.9
+     - -2.9..-2.9
+     - +0
+     - -0.6
+     - -0.6..-0.6
+     - yes
+   * - ``deskew.lanes[2].write_side.fifo.sram``
+     - 1
+     - +0
+     - -0.8
+     - -0.8..-0.8
+     - +0
+     - +0.9
+     - +0.9..+0.9
+     - yes
+   * - ``deskew.lanes[3].write_side.fifo.sram``
+     - 1
+     - +0
+     - +0.8
+     - +0.8..+0.8
+     - +0
+     - +5.1
+     - +5.1..+5.1
+     - yes
+   * - ``error_bank.rd_data``
+     - 64
+     - +60
+     - +49.9
+     - +47.6..+52.2
+     - +33
+     - +33.5
+     - +31.1..+35.7
+     - yes
+   * - ``g_flow_bank[0].flow_bank.rd_data``
+     - 46
+     - +60
+     - +60.1
+     - +57.1..+62.4
+     - +33
+     - +39.5
+     - +36.3..+41.7
+     - yes
+   * - ``g_flow_bank[1].flow_bank.rd_data``
+     - 46
+     - +60
+     - +61.7
+     - +51.1..+68.1
+     - +33
+     - +43.6
+     - +32.5..+50.6
+     - no (FF)
+   * - ``g_flow_bank[2].flow_bank.rd_data``
+     - 46
+     - +60
+     - +65.9
+     - +61.6..+67.6
+     - +33
+     - +40.4
+     - +36.0..+42.2
+     - yes
+   * - ``g_flow_bank[3].flow_bank.rd_data``
+     - 46
+     - +60
+     - +63.4
+     - +57.1..+67.2
+     - +33
+     - +38.7
+     - +32.2..+42.9
+     - yes
+   * - ``g_flow_bank[4].flow_bank.rd_data``
+     - 46
+     - +60
+     - +68.4
+     - +65.9..+70.9
+     - +33
+     - +41.8
+     - +39.3..+44.3
+     - yes
+   * - ``g_lane_bank[0].code_bank.rd_data``
+     - 46
+     - +60
+     - +68.0
+     - +63.5..+71.8
+     - +33
+     - +45.2
+     - +40.2..+49.4
+     - no (FF)
+   * - ``g_lane_bank[0].set_bank.rd_data``
+     - 46
+     - +60
+     - +65.4
+     - +62.7..+68.5
+     - +33
+     - +43.2
+     - +41.0..+45.8
+     - yes
+   * - ``g_lane_bank[1].code_bank.rd_data``
+     - 46
+     - +60
+     - +50.6
+     - +46.9..+52.6
+     - +33
+     - +31.6
+     - +27.8..+33.6
+     - yes
+   * - ``g_lane_bank[1].set_bank.rd_data``
+     - 46
+     - +60
+     - +52.0
+     - +45.4..+55.2
+     - +33
+     - +31.5
+     - +24.8..+35.0
+     - yes
+   * - ``g_lane_bank[2].code_bank.rd_data``
+     - 46
+     - +60
+     - +65.3
+     - +61.2..+68.1
+     - +33
+     - +43.5
+     - +39.2..+46.4
+     - yes
+   * - ``g_lane_bank[2].set_bank.rd_data``
+     - 46
+     - +60
+     - +70.1
+     - +65.2..+74.7
+     - +33
+     - +44.4
+     - +39.4..+49.1
+     - no (FF)
+   * - ``g_lane_bank[3].code_bank.rd_data``
+     - 46
+     - +60
+     - +67.6
+     - +63.9..+70.4
+     - +33
+     - +41.2
+     - +37.4..+44.0
+     - yes
+   * - ``g_lane_bank[3].set_bank.rd_data``
+     - 46
+     - +60
+     - +50.9
+     - +48.5..+53.0
+     - +33
+     - +32.1
+     - +29.7..+34.2
+     - yes
+
 The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each
 SRAM's buffer is moved to the tree net, within 100 um, whose arrival lies
 nearest to its planned offset plus the buffer's own delay, and every SRAM that is

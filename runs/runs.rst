@@ -140,3 +140,13 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - not run
      - 18,382.8 at synthesis, 54.7% of the core
      - this row (placement of the committed RTL)
+   * - R12
+     - 069ac3a (flow from synthesis), 82b9c89 (ECO)
+     - whole ``make signoff`` from a clean checkout: GDS, sign-off, scan, xprop, targets, views
+     - 122,968 after synthesis; 131,507 standard cells final
+     - +6.0 / 0 (extracted; -13.0 on 9 endpoints before the swap ECO)
+     - SS +16.0, FF +7.6 (functional); shift +5.3 at FF
+     - none at global routing
+     - 0 (router); DRC and LVS pass
+     - 18,312.9; hold buffers 576.1 (7,902 cells)
+     - R12: the whole sign-off run for release 1.0

@@ -10,46 +10,48 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R9 (flow at commit 7650aad, ECO at ec1cc3c), drawn by
-flow/layout_image.py through `make image-final`: standard cells coloured by the unit whose registers they
-feed (lanes in blue, deskew violet, parser and CRC orange, credit pink, lane banks green, flow banks olive,
-error bank red, pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the
-18 register files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same
-database by threshold voltage with its wires.
+The picture is the final database of run R12, the release run, drawn by flow/layout_image.py through
+`make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
+violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
+pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
+files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
+threshold voltage with its wires.
 
-The design is not signed off. Its RTL changed after R9 for the review's line-rule findings, and no layout
-of the present RTL has been routed yet: R10 judged the new RTL and clock schedule up to global routing,
-and its detailed routing was stopped. The last whole sign-off run is R7's (SIGNOFF FAIL); R9 was checked
-by partial runs.
+The design is not signed off. Release 1.0's whole sign-off run (R12) ends
+`SIGNOFF FAIL adige_lmon (not signed off): 25 passed; failed: clocks, electrical, record`. Setup and hold
+pass in both modes at SS, TT and FF, and so do the bench, mutants, both equivalence checks, routing, DRC,
+LVS and IR drop. Two slew limits miss (below), and the record check failed on R7's old figures, which
+were then renewed. The misses stand in signoff/pending.
 
 ## Targets and results
 
-Each figure names its run and the commit it came from. R9 is the last routed database (old RTL, extracted
-parasitics, SS with 5% OCV unless named). R10 (RTL and flow of this README's commit, apart from the
-changes its record lists) reached global routing. The RTL rows come from sign-off runs on this commit.
+Every figure comes from run R12: `make signoff` from a clean checkout, begun at commit 069ac3a, with
+the ECO of 82b9c89 (runs/R12_release.rst). Slack is on the parasitics that sign-off extracted, with 5%
+OCV, at SS unless named.
 
-| target (specification) | measured | check, run, commit |
+| target (specification) | measured | check |
 |---|---|---|
-| one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench, this commit |
-| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on this RTL; mutants 30 of 30, control mutants 19 of 20; the netlists of this RTL not yet simulated (R7: all pass) | bench, mutants in the CI dry run of 9f7389f (RTL as in this commit); gatesim R7 |
-| coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage in the CI dry run of 9f7389f |
-| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis of this RTL (R11), 54.7% on the frozen outline; R10: 122,694 | synthesis stat, R11 at commit 9f7389f; doc/plan.rst has R10's table by unit |
-| die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 from R10 on (R9: 37,604, sized from its own netlist) | flow/check_floorplan.tcl, R10 |
-| setup at SS in both modes | this RTL placed (R11, ideal clocks): -3.3 ps on result registers that the +60 ps offset serves, every other endpoint +15.9 ps or more; R10 at global routing +5.2 ps (global-routing parasitics, functional mode); R9 final +5.6 ps extracted | flow/parasitic_correlation.tcl R10; slack R9 |
-| hold at SS and FF in both modes | R10 at global routing: +9.7 ps at FF and +29.4 ps at SS (global-routing parasitics, functional mode, each corner alone), where R9's extraction took up to 8.5 ps from endpoints at the margin; R9 final: -1.6 ps at FF on 3 deskew FIFO inputs, cause fixed in the schedule | R10 estimate; slack R9 |
-| clk_core insertion at most 350 ps, skew at most 80 ps at SS | R10 after the tree: 377.4 ps and 51.6 ps on placement parasitics, which overstate clock wires about twice; R9 extracted: 347.6 and 63.3 ps | flow/clock_report.tcl, R10 and R9 |
-| offsets at most 150 ps and within 15 ps of plan at SS and FF | R10 after the tree: all 14 bank SRAMs and 4 deskew FIFOs within plan at SS and FF; result groups within plan at SS, the error bank's spread 15.3 ps at FF (now a two-level sub-tree); R9 extracted: 7 of 14 result groups at SS | flow/clock_report.tcl, R10 and R9 |
-| hold buffers under 10% of standard-cell area | R10 at global routing: 7,575 buffers, 552.2 um2, 3.03%; R9 final 5.74% | flow/check_targets.tcl |
-| SLVT on at most 25% of cells | R10 at global routing: 6,445 of 130,728 cells, 4.93%; R9 final 4.30% | flow/check_targets.tcl |
-| outline 1.4:1, long side west to east, 53% starting utilisation; pins on their edges | 1.400:1; 54.6% for R10's netlist on the frozen outline; floorplan check passes | flow/check_floorplan.tcl, R10 and CI |
-| signals on M1 to M7, M8 and M9 for power only | routing passes with top layer M7 | routing, R7 |
-| static IR drop at most 2% a rail | 1.49% at 67.6 mW, with the specification's macro estimates | ir, R7 |
-| DRC and LVS | LVS passes on R9; DRC passes on R7 | lvs R9, drc R7 |
-| equivalence with the synthesised netlist and with the RTL | RTL against this commit's synthesised netlist: every register and register-file input shown equal (125 of 60,385 points rest on random cycles); R9's layout: synthesised netlist equal | rtl at synthesis, this commit; equiv R9 |
-| clock-domain crossings | pass in both modes | crossings, R9 |
-| scan: 16 chains, lockups at domain changes, shift through every chain | R9 final: 16 chains, 18,667 flops, 2 lockups, 19,696 bits shifted with no error; the self-test fails both checks on a broken chain | `make scan`, `make scan-selftest`, R9 |
-| no control output unknown after reset (four-state) | passes on R9's final netlist | `make xprop`, R9 |
-| hand-off views serve a top | the views check passes on R9's views and fails on a moved pin and a missing arc | `make views-check`, R9 |
+| one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench |
+| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the RTL, every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
+| coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage |
+| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,507 standard cells in the final database, 18,312.9 um2 | synthesis, targets |
+| die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
+| setup at SS in both modes | +6.0 ps (functional), +4,346 ps (shift) | slack |
+| hold at SS and FF in both modes | +5.3 ps worst (shift, FF); functional +7.6 ps at FF, +16.0 ps at SS | slack |
+| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 346.8 ps and 46.6 ps (FF: 205.8 and 39.8) | targets (clock report on sign-off's SPEF) |
+| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM and result group within plan at SS; at FF 3 of 14 result groups reach 49 to 51 ps against +33 +- 15 (pending) | targets |
+| hold buffers under 10% of standard-cell area | 7,902 buffers, 576.1 um2, 3.15% | targets |
+| SLVT on at most 25% of cells | 7,064 of 131,507 cells, 5.37% | targets |
+| clock slew at most 60 ps, signal slew at most 320 ps | clock 68.3 ps at TT on 14 of 18,991 clock pins; one scan input at 344.5 ps at SS (pending) | clocks, electrical |
+| outline 1.4:1, long side west to east, 53% starting utilisation; pins on their edges | 1.400:1; 51% at the start; floorplan check passes | flow/check_floorplan.tcl |
+| signals on M1 to M7, M8 and M9 for power only | routing passes with top layer M7 | routing |
+| static IR drop at most 2% a rail | 1.50% on VDD, 0.91% on VSS at 67.8 mW, with the specification's macro estimates | ir, power |
+| DRC and LVS | both pass | drc, lvs |
+| equivalence with the synthesised netlist and with the RTL | both pass: 215 of 215 outputs, and against the RTL 19,976 of 20,098 registers proved with no difference in 64 random runs | equiv, rtl |
+| clock-domain crossings | pass in both modes | crossings |
+| scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,186 or 1,187 flops, 18,987 flops, 2 lockups, 20,016 bits shifted with no error | `make scan` |
+| no control output unknown after reset (four-state) | passes | `make xprop` |
+| hand-off views serve a top | the small top times clean on the views at SS and FF, and the self-test fails on a moved pin and a missing arc; the check fails because the models' latest clock to output is up to 6.4 ps faster than the block's own (dsp_data[0] at SS; 3 ps allowed) | `make views-check` |
 
 ## Layout of the repository
 
@@ -92,63 +94,65 @@ with its standard library.
 | `make views`, `views-check` | hand-off views (GDS, netlist with black-box register files, SPEF and Liberty at SS and FF, SDC of both modes, abstract LEF, skew schedule) into build/views, and their check at a small top |
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
-`.ci/run` runs `make ci` (6 steps, 15.6 minutes in a fresh clone with an empty HOME at commit 23a65eb,
-and 13.8 minutes at 9f7389f). The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and
-a changed script reruns its stage and those after it. A whole `make signoff` from a clean checkout took
-about four and a half hours on eight threads for R9, and detailed routing needs about 41 GB, so it runs
-with the machine to itself.
+`.ci/run` runs `make ci` (6 steps, 16 minutes in a fresh clone with an empty HOME at commit 82b9c89).
+The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
+changed script reruns its stage and those after it. The whole `make signoff` of R12 took about four
+and a half hours on eight threads from synthesis to the views, of which detailed routing took 95
+minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The design is not signed off. Each miss stands in signoff/pending with its figure, and this list gives
-what is closed and open, with the run and commit of each figure.
+The design is not signed off: R12 ends SIGNOFF FAIL on two slew limits and the record, one offset
+target misses at FF, and the views check fails on the models' clock-to-output accuracy. Each miss stands in signoff/pending with its figure.
 
-Closed since R9:
-- The parser's line rules, from the InfiniBand Architecture Specification: the ICRC's variant fields by
-  LNH (VL and Resv8a on a local packet; the whole LRH, TClass, FlowLabel, HopLmt and Resv8a on a global
-  one), raw packets with their VCRC only, 26-byte data packets with both ends of a word checked, and a
-  damaged LRH counted as framing only (review rows L1 to L3, L6, L7), with the interface document, the
-  model and new cases. Bank 13's queue holds 21 entries, one for every counter its two inputs reach (L5).
-- RTL comparison: every register has a partner, and at synthesis every register and register-file input
-  is shown equal to the RTL (this commit; R9's layout had 3,696 registers not shown equal).
-- The outline is fixed at the freeze's 229.068 x 163.620 um, and the plan gives the corrected size with
-  a cell table by unit.
-- Scan: lockups are known by their Liberty cell; the chain check and the shift simulation pass on R9's
-  final database and fail on broken copies.
-- Clock schedule: one leaf for each bank's result registers (spread 1 to 6 ps after the tree on R10,
-  against up to 25 ps on R9), trims both ways, and the deskew FIFOs' read-address registers on the FIFO's
-  own clock buffer, which removes the cause of R9's hold misses at FF.
-- Hold margin 15 ps from a correlation of R9's estimate with its extraction
-  (runs/R9_parasitic_correlation.rst): R10's hold repair at global routing took 4,978 buffers in 33
-  minutes, against 11,677 in 89 minutes on R9.
-- The cause of R8's 1.5 million router violations: OpenRCX rewrites every net's wires in the database,
-  and R8's trial wrote the database after extracting. The ECO now extracts in a session of its own and
-  can add cells.
-- CI stops the flow at global placement and runs beside the function checks.
-- Hand-off views and their check (`make views`, `make views-check`), built and checked on R9.
-- Shift budgets at the interface document's 4.0 ns; peer pins alternate as the plan gives them.
+Closed in R12 (figures above):
+- The parser's line rules from the InfiniBand Architecture Specification (review rows L1 to L3, L6,
+  L7), routed and signed off in both modes: the ICRC's variant fields by LNH, raw packets on their VCRC
+  only, 26-byte data packets, a damaged LRH counted as framing only. Bank 13's queue holds 21 entries.
+- RTL comparison on the final layout: every output, register clock, reset and macro input proved equal
+  to the RTL, 19,976 of 20,098 register next states proved and the rest clean in random runs.
+- Hold at FF: the deskew FIFOs' read-address registers on the FIFO's own clock buffer removed R9's
+  misses; hold passes at every corner in both modes with 7,902 buffers (3.15%).
+- Setup in both modes after a swap ECO of 9 cells; insertion 346.8 ps and skew 46.6 ps at SS.
+- Scan chains (check and shift simulation), four-state reset, IR drop, DRC and LVS on the release layout.
+- The hand-off views built from the release layout, the integration notes (doc/integration.rst) and the
+  measured skew schedule (doc/plan.rst, clocking).
 
 Open:
-- No layout of the present RTL is routed. R10's detailed routing was stopped: the clock tree's
-  non-default rule doubled the width, which ASAP7's width table does not allow (3,719 RECTONLY faults
-  after three passes). The rule is now double spacing only, which the plan asked as double width and
-  spacing. The next whole run starts from synthesis.
-- The ECO with new cells has not finished at full size: on R9 its routing session ran out of memory
-  beside other jobs (it needs about 40 GB, like a full detailed route).
-- Setup, hold, insertion, offsets, hold-buffer area and SLVT share on extracted parasitics, and every
-  sign-off check on a layout, wait for that run; R9's figures stand above for the old RTL.
+- Clock slew at TT: 68.3 ps on 14 clock pins, worst in g_flow_bank[1]'s result registers (limit 60).
+  The same group spreads 18.1 ps at FF, so its one leaf buffer is too weak for its spread.
+- Signal slew: one scan input (passthru.dsp_data[62] SI) at 344.5 ps at SS (limit 320). The swap ECO
+  does not resize.
+- The views check fails on the models' accuracy: their latest clock to output is faster than the
+  block's own by 6.4 ps on dsp_data[0] at SS, 3.7 ps on ahb_hrdata[0] at SS and 3.6 ps on dsp_data[0]
+  at FF, against 3 ps allowed. A top timed on the models then sees those outputs slightly early.
+- Offsets at FF: three result groups (g_flow_bank[1], g_lane_bank[0].code_bank,
+  g_lane_bank[2].set_bank) reach 49 to 51 ps against +33 +- 15.
+- The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
+  session ran whole-block passes and still had 1,042 violations after the second. It is outside the
+  main chain.
+- A run of the command on R12's layout with the pending rows in place, which should end SIGNOFF OPEN,
+  has not been made.
 - One control mutant survives: a lost reset on lane 3's canonical-word valid lets the lane deliver one
   word in the first cycle of a core reset, which the deskew, itself in reset, drops, so no port or
   register shows it.
 - A live read of bank 13 waits for as long as a storm of CRC and credit errors lasts, because the queue
-  never falls to one entry; the wait bound of the interface document holds for legal traffic.
+  never falls to one entry. The wait bound of the interface document holds for legal traffic.
 - The bench does not check which epoch an update that meets a snapshot falls into: a planted fault in
   the snapshot delays passed it.
-- Raw packets shorter than 26 bytes count as framing errors; 64b/66b control bytes are recognised by
-  value.
+- Raw packets shorter than 26 bytes count as framing errors, and 64b/66b control bytes are recognised
+  by value.
 - The Liberty views carry only the latest clock-to-output arc, so hold at the top on block outputs is
-  optimistic by up to 39 ps (R9's views); they carry no derate, no arc for `rst_core_n` and no shift mode.
+  optimistic (by up to 39 ps on R9's views). They carry no derate, no arc for `rst_core_n` and no shift
+  mode.
 - The asap7 platform's FF RVT Liberty has a non-unate XOR arc that its SS view lacks, so the flow's
-  two-corner FF timing is optimistic by up to 5.3 ps of hold on some endpoints; sign-off times each
+  two-corner FF timing is optimistic by up to 5.3 ps of hold on some endpoints. Sign-off times each
   corner alone.
-- Integration notes, the skew schedule with measured offsets, and release 1.0 wait for the routed run.
+- With the two instances of a port placed face to face (one mirrored about the x axis), the two wires of
+  each peer bit cross between them, so the top routes them on two layers (doc/integration.rst).
+
+## Release 1.0
+
+Release 1.0 is the commit tagged v1.0, the one that adds this section. Its layout is R12's final database, and its
+hand-off views are those that `make views` builds from it. The release is not signed off: the last
+whole sign-off run gives SIGNOFF FAIL with the misses listed above.
