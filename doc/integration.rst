@@ -551,7 +551,12 @@ the FF model took the SS clock-to-output. They have these known limits:
 
 - Only the latest clock-to-output arc of each output is written, and it also
   stands for the earliest. Hold at the top on block outputs is therefore
-  optimistic, by up to 39 ps on R9's views.
+  optimistic, by up to 37.2 ps on the release views (``ahb_hrdata[0]`` at SS,
+  run R12).
+- The latest clock to output is itself up to 6.4 ps faster than the block's own
+  (``dsp_data[0]`` at SS, run R12), where the views check allows 3 ps, so the
+  check fails on the release views. A top should keep that much margin on the
+  block's outputs.
 - They carry no derate. The block was signed off with 5% on cells and wires and
   10% on the register files, which the top must apply itself.
 - ``rst_core_n`` has no arc, and neither have ``scan_mode``, ``scan_en`` and the

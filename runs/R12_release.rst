@@ -49,7 +49,7 @@ Flow
        violations after the first (17 minutes), 1,042 after the second (21.5 minutes, 38 GB). It was
        stopped there.
    * - swap ECO
-     - 12 min
+     - 4 min
      - the same 9 swaps, made on the routed database with every wire kept; setup +6.0 ps, hold +7.6 ps
        on the flow's extraction (SS and FF together)
    * - final report and GDS
@@ -62,7 +62,7 @@ swap ECO, as R9 did. Why its routing session reroutes the whole block has not be
 Sign-off
 --------
 
-The command ran every check in both modes at SS, TT and FF in 22 minutes on eight jobs::
+The command ran every check in both modes at SS, TT and FF in 27 minutes on eight jobs::
 
    FAIL  electrical   11 of 13 items passed, 631 s
            fail slew/func/SS: 1 pins over; worst passthru.dsp_data[62]$_DFF_P_/SI 0.3445 ns (at most 0.32)

@@ -143,7 +143,7 @@ Open:
 - Raw packets shorter than 26 bytes count as framing errors, and 64b/66b control bytes are recognised
   by value.
 - The Liberty views carry only the latest clock-to-output arc, so hold at the top on block outputs is
-  optimistic (by up to 39 ps on R9's views). They carry no derate, no arc for `rst_core_n` and no shift
+  optimistic (by up to 37.2 ps on R12's views, ahb_hrdata[0] at SS). They carry no derate, no arc for `rst_core_n` and no shift
   mode.
 - The asap7 platform's FF RVT Liberty has a non-unate XOR arc that its SS view lacks, so the flow's
   two-corner FF timing is optimistic by up to 5.3 ps of hold on some endpoints. Sign-off times each
