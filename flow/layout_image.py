@@ -33,7 +33,7 @@ UNITS = [
 # Cells that CTS, the resizer, the skew schedule and scan stitching add, by name
 BUFFER_NAME = re.compile(
     r"^((hold|place|rebuffer|load_slew|wire|input|output|split|max_length|clkload|clk_sched_result|clk_sched_sram|clk_sched_trim)\d+"
-    r"|clkbuf_|delaybuf_|scan_in_buffer_|scan_out_buffer_|scan_lockup_)")
+    r"|clkbuf_|delaybuf_|scan_in_buffer_|scan_out_buffer_|scan_in_repeater_|scan_out_repeater_|scan_lockup_)")
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 ANONYMOUS_NAME = re.compile(r"^_\d+_$")
 

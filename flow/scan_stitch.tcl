@@ -225,7 +225,9 @@ for {set k 0} {$k < $chain_count} {incr k} {
 regexp {_ASAP7_75t_(\w+)$} [[[lindex $flops 0] getMaster] getName] -> flavour
 set latch_master [$db findMaster DLLx1_ASAP7_75t_$flavour]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_$flavour]
+set repeater_master [$db findMaster BUFx4_ASAP7_75t_$flavour]
 set new_insts {}
+set repeaters 0
 
 proc place_near {inst anchor} {
   set box [$anchor getBBox]
@@ -245,6 +247,35 @@ proc place_by_port {inst bterm} {
   $inst setPlacementStatus PLACED
 }
 
+# Repeaters on a scan port's line
+# The scan ports sit together on the south edge, and a chain may start or end anywhere on the die: on R12
+# five scan-input nets ran 131 to 186 um from the port's BUFx2 to the first flop, and one of them reached
+# 344.5 ps of slew at SS (at most 320). A line longer than the spacing gets BUFx4 repeaters at even steps
+# between its two ends, each driving at most one step. Returns the net that reaches the far end.
+set repeater_spacing 60.0
+proc repeat_line {net from to name} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($micron)}]
+  set steps [expr {int(ceil($length / $::repeater_spacing))}]
+  for {set i 1} {$i < $steps} {incr i} {
+    set repeater [odb::dbInst_create $block $::repeater_master "${name}_$i"]
+    set out [odb::dbNet_create $block "${name}_${i}_y"]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $out
+    $repeater setOrient R0
+    $repeater setLocation [expr {round($x0 + ($x1 - $x0) * $i / double($steps))}] \
+      [expr {round($y0 + ($y1 - $y0) * $i / double($steps))}]
+    $repeater setPlacementStatus PLACED
+    lappend ::new_insts $repeater
+    incr ::repeaters
+    set net $out
+  }
+  return $net
+}
+
 set table {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set chain [lindex $chains $k]
@@ -257,7 +288,7 @@ for {set k 0} {$k < $chain_count} {incr k} {
   [$in_buffer findITerm Y] connect $in_net
   place_by_port $in_buffer $port
   lappend new_insts $in_buffer
-  set previous_net $in_net
+  set previous_net [repeat_line $in_net [centre $in_buffer] [centre [lindex $chain 0]] "scan_in_repeater_$k"]
   set previous NULL
   set latches 0
   set domains {}
@@ -296,9 +327,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
   # Output buffer by the last flop
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
   [$buffer findITerm A] connect $previous_net
-  [$buffer findITerm Y] connect [port_net $block "scan_out\[$k\]"]
   place_near $buffer $previous
   lappend new_insts $buffer
+  set out_port [$block findBTerm "scan_out\[$k\]"]
+  set out_box [$out_port getBBox]
+  set out_point [list [expr {([$out_box xMin] + [$out_box xMax]) / 2}] [expr {([$out_box yMin] + [$out_box yMax]) / 2}]]
+  set out_net [odb::dbNet_create $block "scan_out_buffer_${k}_y"]
+  [$buffer findITerm Y] connect $out_net
+  set last_net [repeat_line $out_net [centre $buffer] $out_point "scan_out_repeater_$k"]
+  # The port's own net is driven by the last repeater, or by the buffer where the line is short
+  set driver [expr {$last_net eq $out_net ? $buffer : [lindex $new_insts end]}]
+  [$driver findITerm Y] disconnect
+  [$driver findITerm Y] connect [port_net $block "scan_out\[$k\]"]
+  odb::dbNet_destroy $last_net
 
   lappend table [list $k [llength $chain] [join $domains ,] $latches]
 }
@@ -335,8 +376,9 @@ foreach row $table {
   incr lockups $latches
 }
 puts [format "total  %-7d %-24s %-8d %.0f" [llength $flops] "" $lockups $wire]
-puts "Scan stitch: $chain_count chains, $lockups lockup latches, $moved_ends domain ends moved off first stages,\
-  [llength $excluded] flops left out, [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
+puts "Scan stitch: $chain_count chains, $lockups lockup latches, $repeaters repeaters on the port lines,\
+  $moved_ends domain ends moved off first stages, [llength $excluded] flops left out,\
+  [expr {([clock milliseconds] - $start_time) / 1000.0}] s"
 
 # Results
 if {[info exists ::env(SCAN_OUTPUT_DIR)]} {

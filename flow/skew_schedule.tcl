@@ -419,16 +419,19 @@ proc clock_schedule::buffer_group {pins location} {
   return [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
 }
 
-# A group of more than 48 registers, or one spread over more than 45 um (half perimeter), gets a
+# A group of more than 24 registers, or one spread over more than 30 um (half perimeter), gets a
 # two-level sub-tree: a buffer at each half's centroid, split across the longer side, and one in front
-# of both at the group's centroid.
+# of both at the group's centroid. On R12 the limit was 48 registers and 45 um, and a 46-register group
+# on one BUFx12 (14.5 x 14.6 um) reached 68.3 ps of clock slew at TT (at most 60) behind 32.5 ps at the
+# buffer's output: the leaf wire's resistance, not the buffer, set it. The same wire spread the group's
+# arrivals by 18 ps at FF, where the wire's share of the delay is larger.
 dict for {bank pins} $banks {
   set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
   set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
   set location [clock_schedule::centroid $pins]
-  if {[llength $pins] <= 48 && $width + $height <= 45.0} {
+  if {[llength $pins] <= 24 && $width + $height <= 30.0} {
     clock_schedule::buffer_group $pins $location
     continue
   }
