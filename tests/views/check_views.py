@@ -43,9 +43,13 @@ MACRO_COUNT = 18
 PHYSICAL = re.compile(r"^\s*(TAPCELL|FILLER|DECAP)\w*\s", re.M)
 SKEW_GROUPS = {(-60, -33): 14, (60, 33): 14, (0, 0): 4}
 # The model's checks are the block's own figures, while its clock to output under load is rebuilt from
-# the output driver's table, which leaves out the driver's share of the block's own wire.
+# the output driver's table, which leaves out the resistance of the block's own wire from the driver to
+# the pin.
 TOLERANCE_PS = {"setup": 1.0, "hold": 1.0, "clock_to_output_max": 3.0}
 LOAD_FF = 10.0
+# The model gives each output pin the capacitance of the block's own port net, and a top's timing adds
+# it to the load on the port (OpenSTA 3.1.0's report_net counts it as the driver pin's capacitance), so
+# the model's table is read at the load plus that capacitance, as the top reads it.
 
 
 class Check:
@@ -372,7 +376,8 @@ def check_liberty(check, path, corner, unread):
             if related != [clock_of(name)]:
                 missing.append(f"{name}: rising_edge from {clock_of(name)}")
             else:
-                at_load = [table_at(by_type["rising_edge"][0], kind, LOAD_FF) for kind in ("cell_rise", "cell_fall")]
+                load = LOAD_FF + float(pin["attrs"].get("capacitance", "0"))
+                at_load = [table_at(by_type["rising_edge"][0], kind, load) for kind in ("cell_rise", "cell_fall")]
                 if None in at_load:
                     missing.append(f"{name}: clock-to-output table")
                 else:
@@ -562,9 +567,10 @@ def model_table(check, views, models, out):
             "paths on the final database with its SPEF (flow/views_liberty.tcl).",
             "",
             "Same is the block under the model's conditions: no driver and no derate, and for clock to output",
-            "10 fF on the port, against the model read at 10 fF. Signed off adds the SDC's BUFx4 drivers (on the",
-            "clock ports too), its 10 fF loads and its derates. The model has one clock-to-output arc, the",
-            "latest, which stands against the block's earliest as well.", "",
+            "10 fF on the port, against the model read at 10 fF plus its output pin's capacitance, which a top's",
+            "timing adds to the port's load. Signed off adds the SDC's BUFx4 drivers (on the clock ports too),",
+            "its 10 fF loads and its derates. The model has one clock-to-output arc, the latest, which stands",
+            "against the block's earliest as well.", "",
             f"{'corner':<6}  {'port':<15}  {'figure':<20}  {'model':>8}  {'same':>8}  {'signed off':>10}  "
             f"{'model - same':>12}"]
     for corner in CORNERS:
