@@ -1072,9 +1072,11 @@ Scan
 The RTL has no scan muxes. After floorplan, a project script swaps every DFFHQN
 for SDFHx1 (which has QN only, so chains invert), and ``flow/scan_stitch.tcl``
 stitches the chains by location on the placed database. DFFHQx4 is a dont-use.
-There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,176 or
-1,177 flops. Flops are taken domain by domain, in horizontal bands that run
-alternately east and west. Chain 0 passes from clk_ref to clk_fab to clk_core
+There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,186 or
+1,187 flops. Flops are taken domain by domain, in horizontal bands that run
+alternately east and west. The scan ports sit together on the south edge while a
+chain can start or end anywhere, so each port's line gets a BUFx4 repeater every
+60 um (54 of them on R12's placement) to keep its slew inside the limit. Chain 0 passes from clk_ref to clk_fab to clk_core
 through two DLLx1 lockup latches, and the other 15 chains are all clk_core. A
 synchroniser's first stage is never the last flop of a chain or the flop ahead of
 a lockup latch, because its output must feed only the second stage. The two
