@@ -1332,8 +1332,8 @@ Requests that meet
      - Each is added once. A same-address forward on the full SRAM address,
        index and copy together, supplies the value in flight.
    * - Snapshot against queued and in-flight updates
-     - Updates that reached the bank before the snapshot cycle land in the
-       snapshot copy. The first update after the snapshot reads the live copy,
+     - Updates that reached the bank by the snapshot cycle, that cycle
+       included, land in the snapshot copy. The first update after the snapshot reads the live copy,
        writes the sum to the other copy and makes it live. Later updates,
        including one in the next cycle, write the new live copy.
    * - Two snapshots close together

@@ -1456,6 +1456,95 @@ module adige_lmon_tb;
     if (max_before > counter_read_max_waits) counter_read_max_waits = max_before;
   endtask
 
+  // Epoch of the updates that meet a snapshot. The cut is internal, so the same case is replayed from a core
+  // reset with the traffic started one clk_core cycle later in each trial and the SNAPSHOT command at the same
+  // clk_fab edge. Each step then moves the cut one cycle earlier in every bank's stream of updates, and each
+  // counter's snapshot copy can only lose updates from one step to the next.
+  localparam int CUT_STEPS = 12;
+  localparam int CUT_MOVES_MIN = 4;
+
+  int cut_watch [$];
+  logic [63:0] cut_snapshot [CUT_STEPS + 1][COUNTERS];
+
+  task automatic cut_trial(input int trial, input int delay, input int command_fab, input int encoding);
+    string name = "epoch cut sweep";
+    int count;
+    restart_core(encoding, name);
+    fab_drive_point();
+    fork
+      begin
+        core_cycles(delay);
+        play(0, stim_length, 1'b1);
+      end
+      begin
+        fab_cycles(command_fab);
+        command(COMMAND_SNAPSHOT, name);
+      end
+    join
+    drain();
+    snap_count(count, name);
+    `CHECK(count == 1, name, $sformatf("trial %0d: SNAP_COUNT %0d after one command from reset", trial, count));
+    foreach (cut_watch[w]) begin
+      int slot = cut_watch[w];
+      int bank = expect_mem[slot][79:72];
+      int index = expect_mem[slot][71:64];
+      logic [63:0] live;
+      counter_value(bank, index, 1, cut_snapshot[trial][slot], name);
+      counter_value(bank, index, 0, live, name);
+      `CHECK(live == expect_mem[slot][63:0] && cut_snapshot[trial][slot] <= live, "epoch cut live after snapshot",
+             $sformatf("traffic delay %0d: bank %0d index %0d snapshot %0d, live %0d, expected total %0d", delay,
+                       bank, index, cut_snapshot[trial][slot], live, expect_mem[slot][63:0]));
+    end
+  endtask
+
+  task automatic cut_sweep(input int encoding);
+    int command_fab;
+    int moves = 0;
+    int moved_steps = 0;
+    string crossed = "an update after the cut is in epoch 0 or one before it in epoch 1";
+
+    // Every counter that the case moves
+    cut_watch.delete();
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (expect_mem[i][63:0] != 0) cut_watch.push_back(i);
+    end
+
+    // Command in the back-to-back minimum packets, where the flow banks take an update in most cycles
+    command_fab = stim_length * 3 / 5 / 4;
+    for (int trial = 0; trial <= CUT_STEPS; trial++) begin
+      cut_trial(trial, trial % CUT_STEPS, command_fab, encoding);
+    end
+
+    foreach (cut_watch[w]) begin
+      int slot = cut_watch[w];
+      int bank = expect_mem[slot][79:72];
+      int index = expect_mem[slot][71:64];
+      `CHECK(cut_snapshot[CUT_STEPS][slot] == cut_snapshot[0][slot], "epoch cut repeatable",
+             $sformatf("bank %0d index %0d: snapshot %0d, then %0d from the same trial", bank, index,
+                       cut_snapshot[0][slot], cut_snapshot[CUT_STEPS][slot]));
+      for (int step = 0; step + 1 < CUT_STEPS; step++) begin
+        logic [63:0] earlier = cut_snapshot[step][slot];
+        logic [63:0] later = cut_snapshot[step + 1][slot];
+        `CHECK(later <= earlier, "epoch cut order",
+               $sformatf("bank %0d index %0d, snapshot 1: %0d at traffic delay %0d, %0d at delay %0d, so %s", bank,
+                         index, earlier, step, later, step + 1, crossed));
+        if (later < earlier) moves++;
+      end
+    end
+    for (int step = 0; step + 1 < CUT_STEPS; step++) begin
+      bit moved = 1'b0;
+      foreach (cut_watch[w]) begin
+        if (cut_snapshot[step + 1][cut_watch[w]] != cut_snapshot[step][cut_watch[w]]) moved = 1'b1;
+      end
+      if (moved) moved_steps++;
+    end
+    `CHECK(moved_steps >= CUT_MOVES_MIN, "epoch cut sweep",
+           $sformatf("the cut passed updates at %0d of %0d steps, fewer than %0d", moved_steps, CUT_STEPS - 1,
+                     CUT_MOVES_MIN));
+    note($sformatf("epoch cut sweep: %0d counters, command at clk_fab cycle %0d, %0d counter moves in %0d of %0d steps",
+                   cut_watch.size(), command_fab, moves, moved_steps, CUT_STEPS - 1));
+  endtask
+
   task automatic test_snapshots();
     int encoding;
     int pause_line;
@@ -1559,6 +1648,9 @@ module adige_lmon_tb;
     `CHECK(snapshot_read_max_waits <= READ_WAIT_PLAN, "R13 snapshot read wait",
            $sformatf("longest snapshot read %0d wait states, planned %0d", snapshot_read_max_waits, READ_WAIT_PLAN));
     note($sformatf("longest snapshot read %0d wait states", snapshot_read_max_waits));
+
+    // Fourth pass: the same traffic against the same snapshot, one cycle later in each trial
+    cut_sweep(encoding);
   endtask
 
   // A core reset clears the lock of every lane at one clk_core edge. The four lock bits cross through alike
