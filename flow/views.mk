@@ -29,7 +29,8 @@ endef
 define views_liberty
 $(call views_step,liberty_$(1),VIEWS_DB=$(VIEWS_DB) VIEWS_SPEF=$(VIEWS)/adige_lmon_$(1).spef VIEWS_CORNER=$(1) \
   VIEWS_MODEL_SDC=$(VIEWS_WORK)/func_model.sdc VIEWS_SDC=$(VIEWS)/adige_lmon_func.sdc \
-  VIEWS_LIB=$(VIEWS)/adige_lmon_$(1).lib VIEWS_FIGURES=$(VIEWS_WORK)/block_$(1).tsv \
+  VIEWS_LIB=$(VIEWS)/adige_lmon_$(1).lib VIEWS_EARLY_LIB=$(VIEWS)/adige_lmon_$(1)_early.lib \
+  VIEWS_FIGURES=$(VIEWS_WORK)/block_$(1).tsv \
   VIEWS_PORTS="$(VIEWS_PORTS)" $(VIEWS_OPENROAD) flow/views_liberty.tcl)
 endef
 
@@ -62,7 +63,7 @@ views:
 	  VIEWS_SDC=$(VIEWS)/adige_lmon_shift.sdc VIEWS_MODEL_SDC=$(VIEWS_WORK)/shift_model.sdc \
 	  $(VIEWS_OPENROAD) flow/views_sdc.tcl)
 
-	# Timing models, one corner a session
+	# Timing models and their early views, one corner a session
 	$(call views_liberty,SS)
 	$(call views_liberty,FF)
 

@@ -2,8 +2,9 @@
 #
 #   VIEWS_DB=.../6_final.odb VIEWS_SPEF=build/views/adige_lmon_SS.spef VIEWS_CORNER=SS \
 #   VIEWS_MODEL_SDC=build/views/work/func_model.sdc VIEWS_SDC=build/views/adige_lmon_func.sdc \
-#   VIEWS_LIB=build/views/adige_lmon_SS.lib VIEWS_FIGURES=build/views/work/block_SS.tsv \
-#   VIEWS_PORTS="pcs_data[0] dsp_data[0]" openroad -no_init -no_splash -exit flow/views_liberty.tcl
+#   VIEWS_LIB=build/views/adige_lmon_SS.lib VIEWS_EARLY_LIB=build/views/adige_lmon_SS_early.lib \
+#   VIEWS_FIGURES=build/views/work/block_SS.tsv VIEWS_PORTS="pcs_data[0] dsp_data[0]" \
+#     openroad -no_init -no_splash -exit flow/views_liberty.tcl
 
 source [file join [file dirname [info script]] views_common.tcl]
 
@@ -142,9 +143,200 @@ proc views::liberty::supplies {text} {
   return $text
 }
 
+# Rising-edge tables of every output in a written model, by port: the pin capacitance, the related clock
+# pin and, for each table, its load index and the number of its values line
+proc views::liberty::output_tables {lines} {
+  set found {}
+  set pin ""
+  set timing ""
+  for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin]} {
+      set direction ""
+      set capacitance ""
+      set timing ""
+    } elseif {$pin eq ""} {
+      continue
+    } elseif {[regexp {^\s*direction : (\w+);$} $line -> direction]} {
+    } elseif {[regexp {^\s*capacitance : ([\d.]+);$} $line -> capacitance]} {
+    } elseif {[regexp {^\s*timing\(\) \{$} $line]} {
+      set timing open
+      set related ""
+    } elseif {$timing eq "open" && [regexp {^\s*related_pin : "([^"]+)";$} $line -> related]} {
+    } elseif {$timing eq "open" && [regexp {^\s*timing_type : (\w+);$} $line -> type]} {
+      if {$type ne "rising_edge" || $direction ne "output"} {
+        set timing other
+      } elseif {[dict exists $found $pin]} {
+        error "$pin has two rising-edge arcs in the written model"
+      } elseif {$related eq "" || $capacitance eq ""} {
+        error "$pin has no related pin or capacitance ahead of its rising-edge arc"
+      } else {
+        set timing $pin
+        dict set found $pin capacitance $capacitance
+        dict set found $pin clock $related
+      }
+    } elseif {$timing eq $pin
+              && [regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(\w+\) \{$} $line -> kind]} {
+      if {![regexp {^\s*index_1\("([^"]*)"\);$} [lindex $lines $number+1] -> index]
+          || ![regexp {^\s*values\("[^"]*"\);$} [lindex $lines $number+2]]} {
+        error "unparsed $kind table of $pin at line [expr {$number + 1}] of the written model"
+      }
+      dict set found $pin tables $kind [list [lmap value [split $index ,] {string trim $value}] [expr {$number + 2}]]
+    }
+  }
+  dict for {pin arc} $found {
+    if {![dict exists $arc tables] || [dict size [dict get $arc tables]] != 4} {
+      error "$pin lacks a clock-to-output or transition table in the written model"
+    }
+    if {[llength [lsort -unique [lmap {kind table} [dict get $arc tables] {lindex $table 0}]]] != 1} {
+      error "the tables of $pin differ in their load index"
+    }
+  }
+  if {![dict size $found]} {
+    error "no output with a rising-edge arc in the written model"
+  }
+  return $found
+}
+
+# Clock-to-output tables timed on the block: the written model takes the latest arrival and slew at each
+# output, and its early view for min analysis (the same cell, pins and checks) the earliest, each timed at
+# every load of the table
+proc views::liberty::early {model path library} {
+  set start [clock seconds]
+  set file [open $model]
+  set lines [split [read -nonewline $file] \n]
+  close $file
+  set tables [output_tables $lines]
+
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set clocks [get_full_name $source] [get_name $clock]
+    }
+  }
+  set loads {}
+  dict for {port arc} $tables {
+    if {![dict exists $clocks [dict get $arc clock]]} {
+      error "no clock on [dict get $arc clock], the related pin of $port"
+    }
+    dict for {kind table} [dict get $arc tables] {
+      lappend loads {*}[lindex $table 0]
+    }
+  }
+
+  # Loads
+  # The table's index is the whole load on the port net as a top sees it, the model's pin capacitance
+  # included, so the block is timed with the index less that capacitance on the port. Where the pin
+  # capacitance is above an index the port takes no load. Every output takes its load before the
+  # parasitics are read again, once for each index value.
+  set measured {}
+  set latest {}
+  set differences {}
+  foreach load [lsort -real -unique $loads] {
+    set timed {}
+    dict for {port arc} $tables {
+      if {[lsearch -real [lindex [dict get $arc tables cell_rise] 0] $load] >= 0} {
+        set_load [expr {max(0.0, $load - [dict get $arc capacitance])}] [get_ports $port]
+        lappend timed $port
+      }
+    }
+    read_spef $::env(VIEWS_SPEF)
+    foreach port $timed {
+      set object [get_ports $port]
+      set clock [get_clocks [dict get $clocks [dict get $tables $port clock]]]
+      foreach rf {rise fall} {
+        foreach side {min max} {
+          set found [lindex [find_timing_paths -from $clock -${rf}_to $object -path_delay $side] 0]
+          if {$found eq ""} {
+            error "no $side path from [get_name $clock] to $port ($rf) at $load fF"
+          }
+          set arrival($side) [get_property [lindex [get_property $found points] end] arrival]
+        }
+        dict set measured $port $load cell_$rf $arrival(min)
+        dict set measured $port $load ${rf}_transition [get_property $object slew_min_$rf]
+        dict set latest $port $load cell_$rf $arrival(max)
+        dict set latest $port $load ${rf}_transition [get_property $object slew_max_$rf]
+
+        # The latest arrival timed alike goes against the model's own table, to show that the two agree,
+        # where the load is the index itself.
+        if {$load < [dict get $tables $port capacitance]} {
+          continue
+        }
+        lassign [dict get $tables $port tables cell_$rf] index number
+        set value [lindex [regexp -inline -all {[-\d.]+} [lindex $lines $number]] [lsearch -real $index $load]]
+        dict lappend differences $load [list [expr {$arrival(max) - $value}] "$port $rf"]
+      }
+    }
+  }
+  dict for {load found} $differences {
+    set found [lsort -real -index 0 $found]
+    puts [format "VIEWS early latest arrival less the model's at %.2f fF: median %+.2f ps, from %+.2f ps (%s) to\
+%+.2f ps (%s) over %d arcs" $load [lindex $found [expr {[llength $found] / 2}] 0] {*}[lindex $found 0] \
+      {*}[lindex $found end] [llength $found]]
+  }
+
+  # Tables
+  # write_timing_model rebuilds a loaded output from its driver cell's table and leaves out the port
+  # wire's resistance, which on R12 put the latest arrival of a long scan_out net 195 ps early at 92 fF
+  # (SS). The model's own tables are therefore replaced by the latest arrival and slew timed here, and
+  # the early view takes the earliest.
+  set model_lines $lines
+  dict for {port arc} $tables {
+    dict for {kind table} [dict get $arc tables] {
+      lassign $table index number
+      set values [lmap load $index {format %.5f [dict get $measured $port $load $kind]}]
+      regsub {values\("[^"]*"\)} [lindex $lines $number] "values(\"[join $values ,]\")" line
+      lset lines $number $line
+      set values [lmap load $index {format %.5f [dict get $latest $port $load $kind]}]
+      regsub {values\("[^"]*"\)} [lindex $model_lines $number] "values(\"[join $values ,]\")" line
+      lset model_lines $number $line
+    }
+  }
+  set text [join $lines \n]
+  set model_text [join $model_lines \n]
+  set note "   Each output's clock-to-output and transition tables hold the block's latest arrival and slew at that\
+output,\n   timed at every load of the table less the pin's capacitance (no load where the capacitance is larger). */"
+  if {![regsub {\. \*/\n} $model_text ".\n$note\n" model_text]} {
+    error "no header end in the written model"
+  }
+  set file [open $model w]
+  puts $file $model_text
+  close $file
+
+  # Name and notes
+  set corner $::env(VIEWS_CORNER)
+  set estimates "Estimates at $corner. The block's register files have a typical-only view, which these figures\
+rest on, and the model carries no derate"
+  set note "Early view at $corner, for min analysis only, beside [file tail $::env(VIEWS_LIB)]. $estimates"
+  set opening "\nlibrary ($library) \{"
+  if {[string first $opening $text] < 0} {
+    error "no '[string trim $opening]' in the written model"
+  }
+  set text [string map [list $opening "\nlibrary (${library}_early) \{"] $text]
+  if {![regsub {\n  comment : "[^"\n]*" ;} $text "\n  comment : \"$note.\" ;" text]} {
+    error "no library comment in the written model"
+  }
+  if {![regsub {^/\*.*?\*/\n} $text "" text]} {
+    error "no header in the written model"
+  }
+  set file [open $path w]
+  puts $file "/* Adige-LMON early timing model at $corner, mode func, for min (hold) analysis."
+  puts $file "   Generated by flow/views_liberty.tcl from [file tail $::env(VIEWS_DB)] with its extracted parasitics and\
+propagated clocks."
+  puts $file "   It is [file tail $::env(VIEWS_LIB)] with each output's clock-to-output and transition tables holding the\
+block's"
+  puts $file "   earliest arrival and slew at that output, timed at every load of the table less the pin's capacitance"
+  puts $file "   (no load where the capacitance is larger). A top reads it with read_liberty -min."
+  puts $file "   $estimates. */"
+  puts $file $text
+  close $file
+  puts "VIEWS early model ${library}_early written, [dict size $tables] outputs at [llength [lsort -real -unique\
+$loads]] loads in [expr {[clock seconds] - $start}] s"
+}
+
 proc views::liberty::run {} {
-  views::require {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_MODEL_SDC VIEWS_SDC VIEWS_LIB VIEWS_FIGURES VIEWS_PORTS
-    FLOW_HOME}
+  views::require {VIEWS_DB VIEWS_SPEF VIEWS_CORNER VIEWS_MODEL_SDC VIEWS_SDC VIEWS_LIB VIEWS_EARLY_LIB VIEWS_FIGURES
+    VIEWS_PORTS FLOW_HOME}
   set corner $::env(VIEWS_CORNER)
   if {$corner ni {SS FF}} {
     error "VIEWS_CORNER must be SS or FF, not $corner"
@@ -188,6 +380,11 @@ proc views::liberty::run {} {
   puts $file "corner\tconditions\tport\tfigure\tclock\tps"
   unset_timing_derate
   write_figures $file model $::env(VIEWS_PORTS) $uncertainty
+
+  # Early model
+  # It is timed here, under the model's conditions, because its loads give way to the SDC's next.
+  early $::env(VIEWS_LIB) $::env(VIEWS_EARLY_LIB) $library
+
   foreach line [dict get $lines set_load] {
     uplevel #0 $line
   }

@@ -1,7 +1,9 @@
-# The block's views at the top at one corner: tests/cases/views_top.v on the abstract LEF and the timing model
+# The block's views at the top at one corner: tests/cases/views_top.v on the abstract LEF, the timing model
+# and its early view
 #
 #   VIEWS_CORNER=SS VIEWS_LEF=build/views/adige_lmon.lef VIEWS_LIB=build/views/adige_lmon_SS.lib \
-#   VIEWS_SDC=build/views/adige_lmon_func.sdc VIEWS_UNREAD="ahb_hburst[0] ..." \
+#   VIEWS_EARLY_LIB=build/views/adige_lmon_SS_early.lib VIEWS_SDC=build/views/adige_lmon_func.sdc \
+#   VIEWS_UNREAD="ahb_hburst[0] ..." \
 #     openroad -no_init -no_splash -exit tests/views/check_top.tcl
 
 set here [file dirname [file normalize [info script]]]
@@ -91,7 +93,7 @@ proc check_top::run {} {
   variable failures
   global here
 
-  views::require {VIEWS_CORNER VIEWS_LEF VIEWS_LIB VIEWS_SDC FLOW_HOME}
+  views::require {VIEWS_CORNER VIEWS_LEF VIEWS_LIB VIEWS_EARLY_LIB VIEWS_SDC FLOW_HOME}
   set corner $::env(VIEWS_CORNER)
   set unread [expr {[info exists ::env(VIEWS_UNREAD)] ? $::env(VIEWS_UNREAD) : {}}]
   set platform $::env(FLOW_HOME)/platforms/asap7
@@ -103,7 +105,8 @@ proc check_top::run {} {
   foreach lib [views::corner_libs $corner] {
     read_liberty $lib
   }
-  read_liberty [views::readable $::env(VIEWS_LIB)]
+  read_liberty -max [views::readable $::env(VIEWS_LIB)]
+  read_liberty -min [views::readable $::env(VIEWS_EARLY_LIB)]
   read_verilog [views::readable [file join $here .. cases views_top.v]]
   link_design views_top
   source [views::readable [file join $here .. cases views_top.sdc]]
@@ -117,7 +120,8 @@ proc check_top::run {} {
     error "the block instance is not the adige_lmon model"
   }
   set libraries [lsort -unique [lmap cell [get_lib_cells */adige_lmon] {get_name [$cell liberty_library]}]]
-  verdict [expr {$libraries eq [list adige_lmon_$corner]}] "model library $libraries at $corner"
+  verdict [expr {$libraries eq [list adige_lmon_$corner adige_lmon_${corner}_early]}] \
+    "model libraries $libraries at $corner"
   set loose 0
   foreach pin [get_pins block/*] {
     if {[get_nets -quiet -of_objects $pin] eq ""} {
@@ -148,6 +152,9 @@ proc check_top::run {} {
   # budget, counted from the block's mean clock arrival at its registers. A slack here is then the slack
   # of that budget.
   set checked 0
+  set outputs 0
+  set differing 0
+  set later {}
   foreach entry $budgets {
     lassign $entry patterns clock direction low high
     set mean [dict get $means $clock]
@@ -185,6 +192,7 @@ proc check_top::run {} {
             continue
           }
           lassign [at_pin $path $pin_name $side] arrival required
+          set arrivals($side) $arrival
           if {$side eq "max"} {
             set target [expr {$period + $mean - $high}]
             set latency(min) [expr {$target - ($required + [uncertainty $clock setup])}]
@@ -194,11 +202,33 @@ proc check_top::run {} {
           }
         }
         delay $clock $register $latency(min) $latency(max)
+        incr outputs
+        if {[info exists arrivals(min)] && [info exists arrivals(max)]} {
+          set gap [expr {$arrivals(max) - $arrivals(min)}]
+          if {abs($gap) > 0.05} {
+            incr differing
+          }
+          if {$gap < -1.0} {
+            lappend later [list [expr {-$gap}] $name]
+          }
+        }
+        array unset arrivals
       }
       incr checked
     }
   }
   puts "INFO $checked block ports at their budgets, [llength $unread] unread inputs left out"
+
+  # Hold reads the early view
+  # With the normal model alone a block output arrives at the same time for setup and for hold. On a long
+  # port net the block's earliest can come after the model's latest, which leaves out the net's resistance.
+  verdict [expr {$outputs > 0 && $differing == $outputs}] \
+    "hold arrival from the early view, apart from the setup arrival, at $differing of $outputs block outputs"
+  if {[llength $later]} {
+    lassign [lindex [lsort -real -decreasing -index 0 $later] 0] most name
+    puts [format "INFO %d block outputs arrive later for hold than for setup, by up to %.1f ps (%s)" \
+      [llength $later] $most $name]
+  }
 
   # Slack of every budget
   foreach side {max min} {
