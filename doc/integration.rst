@@ -90,7 +90,7 @@ carries its own synchronisers.
 
 Each clock reaches the block's registers through its own mux and tree. The table
 gives the mean arrival at those registers, counted from the clock pin, in the
-release layout (run R12). Every port budget below counts from this arrival and not from
+release layout (run R13). Every port budget below counts from this arrival and not from
 the pin.
 
 .. list-table::
@@ -101,17 +101,17 @@ the pin.
      - insertion at SS
      - insertion at FF
    * - ``clk_core``
-     - 349.0 ps
-     - 207.2 ps
+     - 350.6 ps
+     - 208.1 ps
    * - ``clk_fab``
-     - 126.2 ps
-     - 73.9 ps
+     - 126.7 ps
+     - 74.1 ps
    * - ``clk_ref``
-     - 216.9 ps
-     - 143.9 ps
+     - 205.6 ps
+     - 132.7 ps
    * - ``scan_clk`` (shift)
-     - 484.4 ps
-     - 289.6 ps
+     - 490.3 ps
+     - 293.2 ps
 
 The top's clock trees must treat each block clock pin as a sink with this
 insertion of its own, so that the register on the other side of an interface is
@@ -400,7 +400,7 @@ deskewed word every two cycles) on the final netlist, with
 clk_core at 1 GHz and extracted parasitics. The static IR drop is taken at that
 power, with each rail fed at its M9 pins, and the block's limit is 2% per rail.
 The transponder grid above adds its own drop, so the chip budget must allow for
-both. The figures below are from run R12's sign-off.
+both. The figures below are from run R13's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -409,13 +409,13 @@ both. The figures below are from run R12's sign-off.
    * - figure
      - value
    * - standard cells
-     - 47.4 mW
+     - 47.5 mW
    * - register files (estimate, below)
      - 20.4 mW
    * - total
-     - 67.8 mW
+     - 68.0 mW
    * - static drop on VDD
-     - 10.5 mV (1.50%)
+     - 10.5 mV (1.51%)
    * - static drop on VSS
      - 6.4 mV (0.91%)
 
@@ -473,7 +473,7 @@ BUFx2 beside its ports.
 The chains hold 18,987 flops in all, split as evenly as possible with
 the longer chains first, so the longest has 1,187 flops. The scan
 flops have an inverting output only, so a chain inverts its data when it holds an
-odd number of inverting cells, flops included. In the release layout (run R12) the chains
+odd number of inverting cells, flops included. In the release layout (run R13) the chains
 that invert are 0 to 10 (1,187 flops each), and chains 11 to 15 (1,186 flops) pass their data unchanged. ``make scan`` writes the chain table of
 the final database, with each chain's length and inversions
 (build/scan/final_chains.tsv).
@@ -533,7 +533,7 @@ Both run at the end of ``make signoff``.
        of one spacing around each signal pin on its layer. M8 and M9 hold only
        the VDD and VSS pins and no obstruction.
    * - timing models
-     - adige_lmon_SS.lib, adige_lmon_FF.lib
+     - adige_lmon_SS.lib, adige_lmon_FF.lib and their early views adige_lmon_SS_early.lib, adige_lmon_FF_early.lib
      - write_timing_model in the func mode, one corner per OpenROAD session, on
        the final database with its SPEF and propagated clocks, from a copy of
        the func SDC without driving cells or loads. VDD and VSS are supply
@@ -549,14 +549,13 @@ Both run at the end of ``make signoff``.
 The models were built one corner per session because, with both corners loaded,
 the FF model took the SS clock-to-output. They have these known limits:
 
-- Only the latest clock-to-output arc of each output is written, and it also
-  stands for the earliest. Hold at the top on block outputs is therefore
-  optimistic, by up to 37.2 ps on the release views (``ahb_hrdata[0]`` at SS,
-  run R12).
-- The latest clock to output is itself up to 6.4 ps faster than the block's own
-  (``dsp_data[0]`` at SS, run R12), where the views check allows 3 ps, so the
-  check fails on the release views. A top should keep that much margin on the
-  block's outputs.
+- Each output's clock-to-output tables are timed on the block at every load of
+  the table, because write_timing_model rebuilds them from the output driver's
+  own table and leaves out the port wire's resistance. The model holds the
+  latest arrival, and a second file per corner, adige_lmon_SS_early.lib and
+  adige_lmon_FF_early.lib, holds the earliest. A top reads the early file with
+  ``read_liberty -min`` for hold. Read alone, the normal model would be
+  optimistic by up to 37.1 ps of hold (``ahb_hrdata[0]`` at SS, run R13).
 - They carry no derate. The block was signed off with 5% on cells and wires and
   10% on the register files, which the top must apply itself.
 - ``rst_core_n`` has no arc, and neither have ``scan_mode``, ``scan_en`` and the
@@ -593,85 +592,85 @@ and shows the hold optimism above.
      - block FF
    * - ``pcs_data[0]``
      - setup
-     - -108.1
-     - -108.1
-     - -76.1
-     - -76.1
+     - -109.6
+     - -109.6
+     - -76.3
+     - -76.3
    * - ``pcs_data[0]``
      - hold
-     - 188.5
-     - 188.5
-     - 136.3
-     - 136.3
+     - 194.9
+     - 194.9
+     - 140.0
+     - 140.0
    * - ``peer_in_valid``
      - setup
-     - -179.6
-     - -179.6
-     - -121.1
-     - -121.1
+     - -186.4
+     - -186.4
+     - -125.0
+     - -125.0
    * - ``peer_in_valid``
      - hold
-     - 222.1
-     - 222.1
-     - 145.1
-     - 145.1
+     - 228.3
+     - 228.3
+     - 149.2
+     - 149.2
    * - ``ahb_haddr[0]``
      - setup
-     - 464.4
-     - 464.4
-     - 222.4
-     - 222.4
+     - 466.7
+     - 466.7
+     - 223.7
+     - 223.7
    * - ``ahb_haddr[0]``
      - hold
-     - 14.4
-     - 14.4
-     - 19.6
-     - 19.6
+     - 12.4
+     - 12.4
+     - 18.5
+     - 18.5
    * - ``rst_ref_n``
      - setup
-     - 237.6
-     - 237.6
-     - 115.2
-     - 115.2
+     - 244.6
+     - 244.6
+     - 124.3
+     - 124.3
    * - ``rst_ref_n``
      - hold
-     - 99.6
-     - 99.6
-     - 68.4
-     - 68.5
+     - 85.4
+     - 85.4
+     - 55.8
+     - 55.8
    * - ``dsp_data[0]``
      - clock to output, latest
-     - 473.7
-     - 480.1
-     - 275.6
-     - 279.1
+     - 483.0
+     - 483.0
+     - 281.2
+     - 281.2
    * - ``dsp_data[0]``
      - clock to output, earliest
-     - 473.7
-     - 454.2
-     - 275.6
-     - 268.5
+     - 483.0
+     - 457.1
+     - 281.2
+     - 270.5
    * - ``peer_out_valid``
      - clock to output, latest
-     - 574.5
-     - 575.4
-     - 319.3
-     - 319.9
+     - 586.0
+     - 586.0
+     - 325.2
+     - 325.2
    * - ``peer_out_valid``
      - clock to output, earliest
-     - 574.5
-     - 547.2
-     - 319.3
-     - 309.6
+     - 586.0
+     - 558.4
+     - 325.2
+     - 314.7
    * - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 477.1
-     - 480.8
-     - 241.2
-     - 243.2
+     - 451.1
+     - 451.0
+     - 229.5
+     - 229.5
    * - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 477.1
-     - 439.9
-     - 241.2
-     - 231.4
+     - 451.1
+     - 413.9
+     - 229.5
+     - 218.4

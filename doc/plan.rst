@@ -692,8 +692,8 @@ timing, and its measured values are part of the hand-off.
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-The schedule as measured on the release layout (run R12), with sign-off's extracted parasitics, is
-below, in ps against the mean arrival at the unscheduled registers (346.8 ps at SS and 205.8 ps at
+The schedule as measured on the release layout (run R13), with sign-off's extracted parasitics, is
+below, in ps against the mean arrival at the unscheduled registers (348.4 ps at SS and 206.6 ps at
 FF). Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
 writes the same table as a plain text file for the hand-off. The SS extraction serves both corners,
 because the platform's rules hold one.
@@ -713,290 +713,290 @@ because the platform's rules hold one.
    * - ``error_bank.large_ram.ram.sram``
      - 2
      - -60
-     - -64.1
-     - -64.2..-64.0
+     - -63.3
+     - -63.4..-63.3
      - -33
-     - -35.0
-     - -35.0..-34.9
+     - -34.5
+     - -34.5..-34.4
      - yes
    * - ``g_flow_bank[0].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -66.8
-     - -66.9..-66.8
+     - -66.2
+     - -66.2..-66.1
      - -33
-     - -37.7
-     - -37.7..-37.6
+     - -37.0
+     - -37.1..-37.0
      - yes
    * - ``g_flow_bank[1].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.2
-     - -51.2..-51.1
+     - -50.2
+     - -50.3..-50.2
      - -33
-     - -30.8
-     - -30.8..-30.7
+     - -30.1
+     - -30.1..-30.0
      - yes
    * - ``g_flow_bank[2].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -50.0
-     - -50.4..-49.5
+     - -49.2
+     - -49.6..-48.7
      - -33
-     - -31.4
-     - -31.9..-31.0
+     - -30.9
+     - -31.3..-30.5
      - yes
    * - ``g_flow_bank[3].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.7
-     - -52.1..-51.2
+     - -51.0
+     - -51.5..-50.6
      - -33
-     - -33.4
-     - -33.8..-33.0
+     - -33.0
+     - -33.4..-32.5
      - yes
    * - ``g_flow_bank[4].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -53.0
-     - -53.0..-53.0
+     - -52.0
+     - -52.4..-51.5
      - -33
-     - -34.8
-     - -34.9..-34.8
+     - -34.0
+     - -34.4..-33.5
      - yes
    * - ``g_lane_bank[0].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -53.0
-     - -53.0..-52.9
+     - -54.2
+     - -54.3..-54.2
      - -33
-     - -36.1
-     - -36.1..-36.1
+     - -37.2
+     - -37.2..-37.1
      - yes
    * - ``g_lane_bank[0].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -55.0
-     - -55.1..-55.0
+     - -56.3
+     - -56.4..-56.3
      - -33
-     - -38.3
-     - -38.4..-38.3
+     - -39.3
+     - -39.4..-39.3
      - yes
    * - ``g_lane_bank[1].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -53.4
-     - -53.4..-53.4
+     - -54.9
+     - -54.9..-54.9
      - -33
-     - -36.6
-     - -36.6..-36.6
+     - -37.8
+     - -37.8..-37.8
      - yes
    * - ``g_lane_bank[1].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.5
-     - -51.5..-51.5
+     - -51.7
+     - -51.7..-51.6
      - -33
-     - -31.9
-     - -31.9..-31.8
+     - -31.8
+     - -31.8..-31.7
      - yes
    * - ``g_lane_bank[2].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -47.4
-     - -47.4..-47.4
+     - -47.8
+     - -47.8..-47.7
      - -33
-     - -27.2
-     - -27.3..-27.2
+     - -27.5
+     - -27.5..-27.5
      - yes
    * - ``g_lane_bank[2].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -50.7
-     - -50.7..-50.7
+     - -51.0
+     - -51.0..-50.9
      - -33
-     - -30.6
-     - -30.6..-30.5
+     - -30.8
+     - -30.8..-30.7
      - yes
    * - ``g_lane_bank[3].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -49.0
-     - -49.1..-49.0
+     - -48.3
+     - -48.4..-48.3
      - -33
-     - -29.9
-     - -29.9..-29.8
+     - -29.2
+     - -29.3..-29.2
      - yes
    * - ``g_lane_bank[3].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -49.5
-     - -49.9..-49.0
+     - -49.1
+     - -49.4..-48.8
      - -33
-     - -30.2
-     - -30.7..-29.8
+     - -29.9
+     - -30.2..-29.6
      - yes
    * - ``deskew.lanes[0].write_side.fifo.sram``
      - 1
      - +0
-     - +1.5
-     - +1.5..+1.5
+     - +1.6
+     - +1.6..+1.6
      - +0
-     - +2.6
-     - +2.6..+2.6
+     - +2.7
+     - +2.7..+2.7
      - yes
    * - ``deskew.lanes[1].write_side.fifo.sram``
      - 1
      - +0
-     - -2.9
-     - -2.9..-2.9
+     - -3.5
+     - -3.5..-3.5
      - +0
-     - -0.6
-     - -0.6..-0.6
+     - -0.8
+     - -0.8..-0.8
      - yes
    * - ``deskew.lanes[2].write_side.fifo.sram``
      - 1
      - +0
-     - -0.8
-     - -0.8..-0.8
+     - -0.4
+     - -0.4..-0.4
      - +0
-     - +0.9
-     - +0.9..+0.9
+     - +1.5
+     - +1.5..+1.5
      - yes
    * - ``deskew.lanes[3].write_side.fifo.sram``
      - 1
      - +0
-     - +0.8
-     - +0.8..+0.8
+     - +0.6
+     - +0.6..+0.6
      - +0
-     - +5.1
-     - +5.1..+5.1
+     - +4.9
+     - +4.9..+4.9
      - yes
    * - ``error_bank.rd_data``
      - 64
      - +60
-     - +49.9
-     - +47.6..+52.2
+     - +52.5
+     - +50.3..+55.5
      - +33
-     - +33.5
-     - +31.1..+35.7
+     - +34.7
+     - +32.5..+37.8
      - yes
    * - ``g_flow_bank[0].flow_bank.rd_data``
      - 46
      - +60
-     - +60.1
-     - +57.1..+62.4
+     - +45.6
+     - +44.3..+46.9
      - +33
-     - +39.5
-     - +36.3..+41.7
-     - yes
+     - +29.4
+     - +28.1..+30.6
+     - no (SS)
    * - ``g_flow_bank[1].flow_bank.rd_data``
      - 46
      - +60
-     - +61.7
-     - +51.1..+68.1
+     - +47.7
+     - +46.8..+48.8
      - +33
-     - +43.6
-     - +32.5..+50.6
-     - no (FF)
+     - +31.3
+     - +30.5..+32.4
+     - yes
    * - ``g_flow_bank[2].flow_bank.rd_data``
      - 46
      - +60
-     - +65.9
-     - +61.6..+67.6
+     - +63.1
+     - +62.0..+64.3
      - +33
-     - +40.4
-     - +36.0..+42.2
+     - +39.4
+     - +38.3..+40.7
      - yes
    * - ``g_flow_bank[3].flow_bank.rd_data``
      - 46
      - +60
-     - +63.4
-     - +57.1..+67.2
+     - +59.2
+     - +56.7..+60.6
      - +33
-     - +38.7
-     - +32.2..+42.9
+     - +36.5
+     - +34.1..+37.8
      - yes
    * - ``g_flow_bank[4].flow_bank.rd_data``
      - 46
      - +60
-     - +68.4
-     - +65.9..+70.9
+     - +58.7
+     - +57.6..+59.8
      - +33
-     - +41.8
-     - +39.3..+44.3
+     - +35.9
+     - +34.7..+37.1
      - yes
    * - ``g_lane_bank[0].code_bank.rd_data``
      - 46
      - +60
-     - +68.0
-     - +63.5..+71.8
+     - +76.2
+     - +73.7..+78.8
      - +33
-     - +45.2
-     - +40.2..+49.4
-     - no (FF)
+     - +51.4
+     - +49.2..+53.4
+     - no (SS, FF)
    * - ``g_lane_bank[0].set_bank.rd_data``
      - 46
      - +60
-     - +65.4
-     - +62.7..+68.5
+     - +63.9
+     - +61.4..+67.3
      - +33
-     - +43.2
-     - +41.0..+45.8
+     - +42.1
+     - +40.1..+44.8
      - yes
    * - ``g_lane_bank[1].code_bank.rd_data``
      - 46
      - +60
-     - +50.6
-     - +46.9..+52.6
+     - +67.7
+     - +64.9..+69.0
      - +33
-     - +31.6
-     - +27.8..+33.6
+     - +42.1
+     - +39.4..+43.2
      - yes
    * - ``g_lane_bank[1].set_bank.rd_data``
      - 46
      - +60
-     - +52.0
-     - +45.4..+55.2
+     - +66.9
+     - +65.1..+68.7
      - +33
-     - +31.5
-     - +24.8..+35.0
+     - +39.4
+     - +37.9..+40.9
      - yes
    * - ``g_lane_bank[2].code_bank.rd_data``
      - 46
      - +60
-     - +65.3
-     - +61.2..+68.1
+     - +62.0
+     - +60.5..+63.5
      - +33
-     - +43.5
-     - +39.2..+46.4
+     - +41.9
+     - +40.7..+43.1
      - yes
    * - ``g_lane_bank[2].set_bank.rd_data``
      - 46
      - +60
-     - +70.1
-     - +65.2..+74.7
+     - +61.4
+     - +58.6..+62.9
      - +33
-     - +44.4
-     - +39.4..+49.1
-     - no (FF)
+     - +39.7
+     - +37.2..+41.6
+     - yes
    * - ``g_lane_bank[3].code_bank.rd_data``
      - 46
      - +60
-     - +67.6
-     - +63.9..+70.4
+     - +63.7
+     - +58.6..+65.5
      - +33
-     - +41.2
-     - +37.4..+44.0
+     - +40.1
+     - +35.6..+42.7
      - yes
    * - ``g_lane_bank[3].set_bank.rd_data``
      - 46
      - +60
-     - +50.9
-     - +48.5..+53.0
+     - +68.1
+     - +65.8..+72.5
      - +33
-     - +32.1
-     - +29.7..+34.2
+     - +42.3
+     - +39.7..+46.4
      - yes
 
 The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each

@@ -150,3 +150,14 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 0 (router); DRC and LVS pass
      - 18,312.9; hold buffers 576.1 (7,902 cells)
      - R12: the whole sign-off run for release 1.0
+   * - R13
+     - 6e01f4a (scan stitch and clock tree on R12's placement), fdf8433 (sign-off and views)
+     - ``make final`` then ``make signoff`` from the scan stitch on: GDS, sign-off (SIGNOFF PASS), scan,
+       xprop, targets, views
+     - 122,968 after synthesis (R12's); 131,499 standard cells final
+     - +6.2 / 0 (extracted; -24.3 before the swap ECO of 12 cells)
+     - SS +17.0, FF +8.9 (functional); shift +2.8 at FF
+     - none at global routing
+     - 0 (router); DRC and LVS pass
+     - 18,315.7; hold buffers 571.2 (7,835 cells)
+     - R13: scan port repeaters, two-level result groups and the sign-off pass

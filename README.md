@@ -10,48 +10,48 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R12, the release run, drawn by flow/layout_image.py through
+The picture is the final database of run R13, the release run, drawn by flow/layout_image.py through
 `make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
 violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
 pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
 threshold voltage with its wires.
 
-The design is not signed off. Release 1.0's whole sign-off run (R12) ends
-`SIGNOFF FAIL adige_lmon (not signed off): 25 passed; failed: clocks, electrical, record`. Setup and hold
-pass in both modes at SS, TT and FF, and so do the bench, mutants, both equivalence checks, routing, DRC,
-LVS and IR drop. Two slew limits miss (below), and the record check failed on R7's old figures, which
-were then renewed. The misses stand in signoff/pending.
+The design is signed off. Release 1.1's sign-off run (R13) ends
+`SIGNOFF PASS adige_lmon: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`.
+Of the project's own steps, scan, xprop and the views check pass, and the target script fails on the
+scheduled offsets of two result groups (below, and in signoff/pending).
 
 ## Targets and results
 
-Every figure comes from run R12: `make signoff` from a clean checkout, begun at commit 069ac3a, with
-the ECO of 82b9c89 (runs/R12_release.rst). Slack is on the parasitics that sign-off extracted, with 5%
+Every figure comes from run R13 (runs/R13_release.rst): the flow from the scan stitch on R12's
+placement at commit 6e01f4a, whose synthesis, floorplan and placement inputs were unchanged, then
+`make signoff` at fdf8433. Slack is on the parasitics that sign-off extracted, with 5%
 OCV, at SS unless named.
 
 | target (specification) | measured | check |
 |---|---|---|
 | one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench |
-| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the RTL, every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
+| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the RTL (with the epoch cut sweep), every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
 | coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage |
-| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,507 standard cells in the final database, 18,312.9 um2 | synthesis, targets |
+| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,499 standard cells in the final database, 18,315.7 um2 | synthesis, targets |
 | die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
-| setup at SS in both modes | +6.0 ps (functional), +4,346 ps (shift) | slack |
-| hold at SS and FF in both modes | +5.3 ps worst (shift, FF); functional +7.6 ps at FF, +16.0 ps at SS | slack |
-| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 346.8 ps and 46.6 ps (FF: 205.8 and 39.8) | targets (clock report on sign-off's SPEF) |
-| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM and result group within plan at SS; at FF 3 of 14 result groups reach 49 to 51 ps against +33 +- 15 (pending) | targets |
-| hold buffers under 10% of standard-cell area | 7,902 buffers, 576.1 um2, 3.15% | targets |
-| SLVT on at most 25% of cells | 7,064 of 131,507 cells, 5.37% | targets |
-| clock slew at most 60 ps, signal slew at most 320 ps | clock 68.3 ps at TT on 14 of 18,991 clock pins; one scan input at 344.5 ps at SS (pending) | clocks, electrical |
+| setup at SS in both modes | +6.2 ps (functional), +4,304.7 ps (shift) | slack |
+| hold at SS and FF in both modes | +2.8 ps worst (shift, FF); functional +8.9 ps at FF, +17.0 ps at SS | slack |
+| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 348.4 ps and 47.5 ps (FF: 206.6 and 42.3) | targets (clock report on sign-off's SPEF) |
+| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM within plan; result groups spread 7.1 ps at most, but g_flow_bank[0] (+44.3..+46.9 at SS) and g_lane_bank[0].code_bank (+73.7..+78.8 at SS, +49.2..+53.4 at FF) miss +60 and +33 +- 15 (pending) | targets |
+| hold buffers under 10% of standard-cell area | 7,835 buffers, 571.2 um2, 3.12% | targets |
+| SLVT on at most 25% of cells | 7,068 of 131,499 cells, 5.37% | targets |
+| clock slew at most 60 ps, signal slew at most 320 ps | clock 57.9 ps at TT (deskew.read_index[6]), 0 of 18,991 pins over; signal slew passes at every corner | clocks, electrical |
 | outline 1.4:1, long side west to east, 53% starting utilisation; pins on their edges | 1.400:1; 51% at the start; floorplan check passes | flow/check_floorplan.tcl |
 | signals on M1 to M7, M8 and M9 for power only | routing passes with top layer M7 | routing |
-| static IR drop at most 2% a rail | 1.50% on VDD, 0.91% on VSS at 67.8 mW, with the specification's macro estimates | ir, power |
+| static IR drop at most 2% a rail | 1.51% on VDD, 0.91% on VSS at 68.0 mW, with the specification's macro estimates | ir, power |
 | DRC and LVS | both pass | drc, lvs |
 | equivalence with the synthesised netlist and with the RTL | both pass: 215 of 215 outputs, and against the RTL 19,976 of 20,098 registers proved with no difference in 64 random runs | equiv, rtl |
 | clock-domain crossings | pass in both modes | crossings |
 | scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,186 or 1,187 flops, 18,987 flops, 2 lockups, 20,016 bits shifted with no error | `make scan` |
 | no control output unknown after reset (four-state) | passes | `make xprop` |
-| hand-off views serve a top | the small top times clean on the views at SS and FF, and the self-test fails on a moved pin and a missing arc; the check fails because the models' latest clock to output is up to 6.4 ps faster than the block's own (dsp_data[0] at SS; 3 ps allowed) | `make views-check` |
+| hand-off views serve a top | passes: the models and their early views stand within 0.1 ps of the block's latest and earliest clock to output, the small top times clean at SS and FF with hold from the early views, and the self-test fails on each of four broken copies | `make views-check` |
 
 ## Layout of the repository
 
@@ -103,54 +103,53 @@ minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The design is not signed off: R12 ends SIGNOFF FAIL on two slew limits and the record, one offset
-target misses at FF, and the views check fails on the models' clock-to-output accuracy. Each miss stands in signoff/pending with its figure.
+The design is signed off: R13 ends SIGNOFF PASS. One project target stays open, the scheduled offsets
+of two result groups, which stands in signoff/pending with its figures.
 
-Closed in R12 (figures above):
-- The parser's line rules from the InfiniBand Architecture Specification (review rows L1 to L3, L6,
-  L7), routed and signed off in both modes: the ICRC's variant fields by LNH, raw packets on their VCRC
-  only, 26-byte data packets, a damaged LRH counted as framing only. Bank 13's queue holds 21 entries.
-- RTL comparison on the final layout: every output, register clock, reset and macro input proved equal
-  to the RTL, 19,976 of 20,098 register next states proved and the rest clean in random runs.
-- Hold at FF: the deskew FIFOs' read-address registers on the FIFO's own clock buffer removed R9's
-  misses; hold passes at every corner in both modes with 7,902 buffers (3.15%).
-- Setup in both modes after a swap ECO of 9 cells; insertion 346.8 ps and skew 46.6 ps at SS.
-- Scan chains (check and shift simulation), four-state reset, IR drop, DRC and LVS on the release layout.
-- The hand-off views built from the release layout, the integration notes (doc/integration.rst) and the
-  measured skew schedule (doc/plan.rst, clocking).
+Closed in R13 (figures above):
+- Signal slew: the scan ports' lines get a BUFx4 every 60 um (54 repeaters), which removed R12's
+  344.5 ps scan input.
+- Clock slew at TT: every result group of more than 24 registers hangs on a two-level sub-tree; the
+  worst clock pin is now 57.9 ps (limit 60) and the largest group spread 7.1 ps (R12: 18.1).
+- The views: each output's clock-to-output tables are timed on the block at every load, and an early
+  view per corner carries the earliest arrival for hold at the top. The views check passes.
+- The bench checks the epoch cut of a snapshot by its order (a sweep of 13 trials), and catches a
+  planted fault that R12's bench passed.
+
+Closed in R12 and held in R13: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
+comparison on the final layout, hold at every corner in both modes, scan chains, four-state reset, IR
+drop, DRC and LVS, the integration notes and the measured skew schedule.
 
 Open:
-- Clock slew at TT: 68.3 ps on 14 clock pins, worst in g_flow_bank[1]'s result registers (limit 60).
-  The same group spreads 18.1 ps at FF, so its one leaf buffer is too weak for its spread.
-- Signal slew: one scan input (passthru.dsp_data[62] SI) at 344.5 ps at SS (limit 320). The swap ECO
-  does not resize.
-- The views check fails on the models' accuracy: their latest clock to output is faster than the
-  block's own by 6.4 ps on dsp_data[0] at SS, 3.7 ps on ahb_hrdata[0] at SS and 3.6 ps on dsp_data[0]
-  at FF, against 3 ps allowed. A top timed on the models then sees those outputs slightly early.
-- Offsets at FF: three result groups (g_flow_bank[1], g_lane_bank[0].code_bank,
-  g_lane_bank[2].set_bank) reach 49 to 51 ps against +33 +- 15.
+- Offsets: g_flow_bank[0] at +44.3..+46.9 ps (SS) and g_lane_bank[0].code_bank at +73.7..+78.8 (SS) and
+  +49.2..+53.4 (FF) miss +60 and +33 +- 15. The trim step of about 23 ps at SS and the clock-tree
+  estimate leave the means off plan.
+- R13 started at the scan stitch on R12's placement, whose inputs were unchanged; a whole run from an
+  empty build folder at the final commit has not been made.
 - The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
   session ran whole-block passes and still had 1,042 violations after the second. It is outside the
   main chain.
-- A run of the command on R12's layout with the pending rows in place, which should end SIGNOFF OPEN,
-  has not been made.
 - One control mutant survives: a lost reset on lane 3's canonical-word valid lets the lane deliver one
   word in the first cycle of a core reset, which the deskew, itself in reset, drops, so no port or
   register shows it.
 - A live read of bank 13 waits for as long as a storm of CRC and credit errors lasts, because the queue
   never falls to one entry. The wait bound of the interface document holds for legal traffic.
-- The bench does not check which epoch an update that meets a snapshot falls into: a planted fault in
-  the snapshot delays passed it.
+- The epoch cut check sees a cut that differs between a bank's stages, not one moved alike in every
+  stage, which looks at the ports like a snapshot taken a cycle later.
 - Raw packets shorter than 26 bytes count as framing errors, and 64b/66b control bytes are recognised
   by value.
-- The Liberty views carry only the latest clock-to-output arc, so hold at the top on block outputs is
-  optimistic (by up to 37.2 ps on R12's views, ahb_hrdata[0] at SS). They carry no derate, no arc for `rst_core_n` and no shift
-  mode.
+- The Liberty views carry no derate, no arc for `rst_core_n` and no shift mode.
 - The asap7 platform's FF RVT Liberty has a non-unate XOR arc that its SS view lacks, so the flow's
   two-corner FF timing is optimistic by up to 5.3 ps of hold on some endpoints. Sign-off times each
   corner alone.
 - With the two instances of a port placed face to face (one mirrored about the x axis), the two wires of
   each peer bit cross between them, so the top routes them on two layers (doc/integration.rst).
+
+## Release 1.1
+
+Release 1.1 is the commit tagged v1.1, the one that adds this section. Its layout is R13's final
+database, signed off with SIGNOFF PASS, and its hand-off views are those that `make views` builds from
+it. Release 1.0 (tag v1.0) was R12's layout, which failed sign-off on two slew limits.
 
 ## Release 1.0
 
