@@ -155,4 +155,4 @@ it. Release 1.0 (tag v1.0) was R12's layout, which failed sign-off on two slew l
 
 Release 1.0 is the commit tagged v1.0, the one that adds this section. Its layout is R12's final database, and its
 hand-off views are those that `make views` builds from it. The release is not signed off: the last
-whole sign-off run gives SIGNOFF FAIL with the misses listed above.
+whole sign-off run gave SIGNOFF FAIL with the misses that runs/R12_release.rst lists.
