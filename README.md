@@ -94,8 +94,8 @@ with its standard library.
 | `make views`, `views-check` | hand-off views (GDS, netlist with black-box register files, SPEF and Liberty at SS and FF, SDC of both modes, abstract LEF, skew schedule) into build/views, and their check at a small top |
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
-`.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89, and
-19.5 minutes at 8ab83ba, the release run's documents aside).
+`.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
+19.5 minutes at 8ab83ba and 18 minutes at 40e18a4).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. The whole `make signoff` of R12 took about four
 and a half hours on eight threads from synthesis to the views, of which detailed routing took 95
