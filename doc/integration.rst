@@ -90,7 +90,7 @@ carries its own synchronisers.
 
 Each clock reaches the block's registers through its own mux and tree. The table
 gives the mean arrival at those registers, counted from the clock pin, in the
-release layout (run R13). Every port budget below counts from this arrival and not from
+release layout (run R14). Every port budget below counts from this arrival and not from
 the pin.
 
 .. list-table::
@@ -400,7 +400,7 @@ deskewed word every two cycles) on the final netlist, with
 clk_core at 1 GHz and extracted parasitics. The static IR drop is taken at that
 power, with each rail fed at its M9 pins, and the block's limit is 2% per rail.
 The transponder grid above adds its own drop, so the chip budget must allow for
-both. The figures below are from run R13's sign-off.
+both. The figures below are from run R14's sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,7 @@ BUFx2 beside its ports.
 The chains hold 18,987 flops in all, split as evenly as possible with
 the longer chains first, so the longest has 1,187 flops. The scan
 flops have an inverting output only, so a chain inverts its data when it holds an
-odd number of inverting cells, flops included. In the release layout (run R13) the chains
+odd number of inverting cells, flops included. In the release layout (run R14) the chains
 that invert are 0 to 10 (1,187 flops each), and chains 11 to 15 (1,186 flops) pass their data unchanged. ``make scan`` writes the chain table of
 the final database, with each chain's length and inversions
 (build/scan/final_chains.tsv).
@@ -555,7 +555,7 @@ the FF model took the SS clock-to-output. They have these known limits:
   latest arrival, and a second file per corner, adige_lmon_SS_early.lib and
   adige_lmon_FF_early.lib, holds the earliest. A top reads the early file with
   ``read_liberty -min`` for hold. Read alone, the normal model would be
-  optimistic by up to 37.1 ps of hold (``ahb_hrdata[0]`` at SS, run R13).
+  optimistic by up to 37.1 ps of hold (``ahb_hrdata[0]`` at SS, run R14).
 - They carry no derate. The block was signed off with 5% on cells and wires and
   10% on the register files, which the top must apply itself.
 - ``rst_core_n`` has no arc, and neither have ``scan_mode``, ``scan_en`` and the
@@ -574,7 +574,7 @@ reasons on every exception, the black boxes, the skew groups, and the model
 against the block's own timing. It must fail on a copy with a pin moved off its
 edge and on one with a setup arc removed.
 
-The table compares the models with the block's own timing of the same paths
+The table compares the models of run R14 with the block's own timing of the same paths
 under the model's conditions (no driver and no derate, and 10 fF for the clock
 to output). The check allows 1 ps on setup and hold and 3 ps on the latest clock
 to output. The earliest clock to output is set against the model's single arc

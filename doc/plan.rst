@@ -692,7 +692,7 @@ timing, and its measured values are part of the hand-off.
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-The schedule as measured on the release layout (run R13), with sign-off's extracted parasitics, is
+The schedule as measured on the release layout (run R14), with sign-off's extracted parasitics, is
 below, in ps against the mean arrival at the unscheduled registers (348.4 ps at SS and 206.6 ps at
 FF). Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
 writes the same table as a plain text file for the hand-off. The SS extraction serves both corners,

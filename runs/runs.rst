@@ -161,3 +161,14 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 0 (router); DRC and LVS pass
      - 18,315.7; hold buffers 571.2 (7,835 cells)
      - R13: scan port repeaters, two-level result groups and the sign-off pass
+   * - R14
+     - d68bf58 (every stage, from an empty build folder)
+     - whole ``make signoff`` from a clean checkout: GDS, sign-off (SIGNOFF PASS), scan, xprop, targets,
+       views
+     - 122,968 after synthesis; 131,499 standard cells final
+     - +6.2 / 0 (extracted; -24.3 before the swap ECO of 12 cells)
+     - SS +17.0, FF +8.9 (functional); shift +2.8 at FF
+     - none at global routing
+     - 0 (router); DRC and LVS pass
+     - 18,315.7; hold buffers 571.2 (7,835 cells)
+     - R14: the whole sign-off run from an empty build folder
