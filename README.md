@@ -10,23 +10,24 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R13, the release run, drawn by flow/layout_image.py through
+The picture is the final database of run R14, the release run, drawn by flow/layout_image.py through
 `make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
 violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
 pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
 threshold voltage with its wires.
 
-The design is signed off. Release 1.1's sign-off run (R13) ends
+The design is signed off. Release 1.2's sign-off run (R14), one whole `make signoff` from an empty build
+folder at commit d68bf58, ends
 `SIGNOFF PASS adige_lmon: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`.
 Of the project's own steps, scan, xprop and the views check pass, and the target script fails on the
 scheduled offsets of two result groups (below, and in signoff/pending).
 
 ## Targets and results
 
-Every figure comes from run R13 (runs/R13_release.rst): the flow from the scan stitch on R12's
-placement at commit 6e01f4a, whose synthesis, floorplan and placement inputs were unchanged, then
-`make signoff` at fdf8433. Slack is on the parasitics that sign-off extracted, with 5%
+Every figure comes from run R14 (the run record "R14: the whole sign-off run from an empty build
+folder"): one `make signoff` at commit d68bf58, from synthesis to the views, in a fresh clone whose
+build folder was empty at the start. Slack is on the parasitics that sign-off extracted, with 5%
 OCV, at SS unless named.
 
 | target (specification) | measured | check |
@@ -95,37 +96,42 @@ with its standard library.
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
 `.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
-19.5 minutes at 8ab83ba and 18 minutes at 40e18a4).
+19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, and 16.7 minutes at d68bf58 on this machine, with
+R14's synthesis and placement running beside it).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
-changed script reruns its stage and those after it. The whole `make signoff` of R12 took about four
-and a half hours on eight threads from synthesis to the views, of which detailed routing took 95
-minutes at 41 GB, so it runs with the machine to itself.
+changed script reruns its stage and those after it. The whole `make signoff` of R14 took 4 hours
+from synthesis to the sign-off verdict on eight threads, 4 hours 43 minutes with the views, of which detailed
+routing took 109 minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The design is signed off: R13 ends SIGNOFF PASS. One project target stays open, the scheduled offsets
-of two result groups, which stands in signoff/pending with its figures.
+The design is signed off: R14, one whole run from an empty build folder at commit d68bf58, ends SIGNOFF
+PASS. One project target stays open, the scheduled offsets of two result groups, which stands in
+signoff/pending with its figures after three schedules measured on extracted layouts (R9, R12 and
+R13; R14 repeats R13's inputs).
 
-Closed in R13 (figures above):
+Closed in R14: the whole `make signoff` from a clean checkout with an empty build folder, from
+synthesis to the views check, with every sign-off check run. Its figures are those of R13 (compared in
+R14's run record), so the layout that R13 signed off is rebuilt by the committed files alone.
+
+Closed in R13 and held in R14 (figures above):
 - Signal slew: the scan ports' lines get a BUFx4 every 60 um (54 repeaters), which removed R12's
   344.5 ps scan input.
 - Clock slew at TT: every result group of more than 24 registers hangs on a two-level sub-tree; the
-  worst clock pin is now 57.9 ps (limit 60) and the largest group spread 7.1 ps (R12: 18.1).
+  worst clock pin is 57.9 ps (limit 60) and the largest group spread 7.1 ps (R12: 18.1).
 - The views: each output's clock-to-output tables are timed on the block at every load, and an early
   view per corner carries the earliest arrival for hold at the top. The views check passes.
 - The bench checks the epoch cut of a snapshot by its order (a sweep of 13 trials), and catches a
   planted fault that R12's bench passed.
 
-Closed in R12 and held in R13: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
+Closed in R12 and held in R13 and R14: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
 comparison on the final layout, hold at every corner in both modes, scan chains, four-state reset, IR
 drop, DRC and LVS, the integration notes and the measured skew schedule.
 
 Open:
-- Offsets: g_flow_bank[0] at +44.3..+46.9 ps (SS) and g_lane_bank[0].code_bank at +73.7..+78.8 (SS) and
+- Offsets (R14, as R13): g_flow_bank[0] at +44.3..+46.9 ps (SS) and g_lane_bank[0].code_bank at +73.7..+78.8 (SS) and
   +49.2..+53.4 (FF) miss +60 and +33 +- 15. The trim step of about 23 ps at SS and the clock-tree
   estimate leave the means off plan.
-- R13 started at the scan stitch on R12's placement, whose inputs were unchanged; a whole run from an
-  empty build folder at the final commit has not been made.
 - The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
   session ran whole-block passes and still had 1,042 violations after the second. It is outside the
   main chain.
@@ -143,7 +149,15 @@ Open:
   two-corner FF timing is optimistic by up to 5.3 ps of hold on some endpoints. Sign-off times each
   corner alone.
 - With the two instances of a port placed face to face (one mirrored about the x axis), the two wires of
-  each peer bit cross between them, so the top routes them on two layers (doc/integration.rst).
+  each peer bit cross between them, so the top routes them on two layers (Adige-LMON integration, "Peer wiring").
+
+## Release 1.2
+
+Release 1.2 is the commit tagged v1.2, the one that adds this section. Its layout is R14's final
+database, built by one `make signoff` at commit d68bf58 from an empty build folder and signed off
+with SIGNOFF PASS; it equals R13's layout (release 1.1) in every reported figure and in both
+pictures. Its hand-off views are those that `make views` builds from it. The commits between
+d68bf58 and the tag change only documents and the pending list.
 
 ## Release 1.1
 
@@ -155,4 +169,4 @@ it. Release 1.0 (tag v1.0) was R12's layout, which failed sign-off on two slew l
 
 Release 1.0 is the commit tagged v1.0, the one that adds this section. Its layout is R12's final database, and its
 hand-off views are those that `make views` builds from it. The release is not signed off: the last
-whole sign-off run gave SIGNOFF FAIL with the misses that runs/R12_release.rst lists.
+whole sign-off run gave SIGNOFF FAIL with the misses that R12's run record lists.
