@@ -96,8 +96,8 @@ with its standard library.
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
 `.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
-19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, and 16.7 minutes at d68bf58 on this machine, with
-R14's synthesis and placement running beside it).
+19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, 16.7 minutes at d68bf58 on this machine with R14's
+synthesis and placement running beside it, and 20.8 minutes at b02f0c1 with the machine to itself).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. The whole `make signoff` of R14 took 4 hours
 from synthesis to the sign-off verdict on eight threads, 4 hours 43 minutes with the views, of which detailed
@@ -153,7 +153,7 @@ Open:
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged v1.2, the one that adds this section. Its layout is R14's final
+Release 1.2 is the commit tagged v1.2. Its layout is R14's final
 database, built by one `make signoff` at commit d68bf58 from an empty build folder and signed off
 with SIGNOFF PASS; it equals R13's layout (release 1.1) in every reported figure and in both
 pictures. Its hand-off views are those that `make views` builds from it. The commits between
