@@ -161,12 +161,12 @@ d68bf58 and the tag change only documents and the pending list.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged v1.1, the one that adds this section. Its layout is R13's final
+Release 1.1 is the commit tagged v1.1 (d68bf58). Its layout is R13's final
 database, signed off with SIGNOFF PASS, and its hand-off views are those that `make views` builds from
 it. Release 1.0 (tag v1.0) was R12's layout, which failed sign-off on two slew limits.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged v1.0, the one that adds this section. Its layout is R12's final database, and its
+Release 1.0 is the commit tagged v1.0 (7e03b99). Its layout is R12's final database, and its
 hand-off views are those that `make views` builds from it. The release is not signed off: the last
 whole sign-off run gave SIGNOFF FAIL with the misses that R12's run record lists.
