@@ -8,6 +8,22 @@ namespace eval clock_schedule {
   variable sram_cell BUFx12_ASAP7_75t_L
   variable result_cell BUFx12_ASAP7_75t_L
   variable tolerance 8.0
+  # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate:
+  # R14 measured g_lane_bank[0].code_bank 9.4 ps later on sign-off's extraction at SS than the
+  # estimate here (+76.3 against +66.9, group means) and g_flow_bank[0] 3.9 ps earlier (+45.6 against
+  # +49.5). Such a group is aimed at its plan less that bias. Every other group was within plan on R14's
+  # extraction and keeps the plan as its aim.
+  variable result_bias {g_lane_bank[0].code_bank 9.4 g_flow_bank[0].flow_bank -3.9}
+}
+
+proc clock_schedule::result_aim {bank} {
+  variable result_offset
+  variable result_bias
+  set key [string map [list "\\" ""] $bank]
+  if {[dict exists $result_bias $key]} {
+    return [expr {$result_offset - [dict get $result_bias $key]}]
+  }
+  return $result_offset
 }
 
 # Clock tree walk
@@ -122,6 +138,23 @@ proc clock_schedule::trim {label input pins target} {
   puts [format "TRIM %s: %d stages, %+.1f ps from plan" $label $stages $error]
 }
 
+# Delay stages in front of a buffer's input taken out again
+proc clock_schedule::remove_stages {input} {
+  while 1 {
+    set net [$input getNet]
+    set source [driver $net]
+    if {$source eq "" || ![string match clk_sched_trim* [[$source getInst] getName]]} {
+      return
+    }
+    set stage [$source getInst]
+    set upstream [[$stage findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $net
+  }
+}
+
 # A late group loses delay in front of its buffer: the stage nearest to the buffer is made a BUFx2, or
 # taken out if it is one already, and with no stage left the buffer's input moves one level up the
 # tree, as long as each step brings the sinks closer to plan.
@@ -146,7 +179,15 @@ proc clock_schedule::untrim {label input pins target} {
       $input connect $upstream
       estimate_parasitics -placement
       set trial [expr {[offset $pins [mean_unscheduled]] - $target}]
+      # A level up takes a whole tree stage away, which can leave the group further early than it was
+      # late. Delay stages in front of the buffer then take it back towards plan, and the move is kept
+      # only if the two together bring the sinks closer.
+      if {abs($trial) >= abs($error) && $trial < -$tolerance} {
+        trim "$label (a level up)" $input $pins $target
+        set trial [expr {[offset $pins [mean_unscheduled]] - $target}]
+      }
       if {abs($trial) >= abs($error)} {
+        remove_stages $input
         $input disconnect
         $input connect $net
         estimate_parasitics -placement
@@ -465,7 +506,7 @@ proc clock_schedule::group_head {pins} {
 
 dict for {bank pins} $banks {
   set buffer [clock_schedule::group_head $pins]
-  clock_schedule::trim "$bank results" [$buffer findITerm A] $pins $clock_schedule::result_offset
+  clock_schedule::trim "$bank results" [$buffer findITerm A] $pins [clock_schedule::result_aim $bank]
 }
 
 # SRAM taps again
@@ -492,12 +533,13 @@ foreach inst $srams {
 # The SRAMs' later taps and stages load the tree above the result buffers, so each result group that is
 # now more than the tolerance from plan is trimmed once more, either way.
 dict for {bank pins} $banks {
-  set error [expr {[clock_schedule::offset $pins [clock_schedule::mean_unscheduled]] - $clock_schedule::result_offset}]
+  set aim [clock_schedule::result_aim $bank]
+  set error [expr {[clock_schedule::offset $pins [clock_schedule::mean_unscheduled]] - $aim}]
   set buffer [clock_schedule::group_head $pins]
   if {$error < -$clock_schedule::tolerance} {
-    clock_schedule::trim "$bank results" [$buffer findITerm A] $pins $clock_schedule::result_offset
+    clock_schedule::trim "$bank results" [$buffer findITerm A] $pins $aim
   } elseif {$error > $clock_schedule::tolerance} {
-    clock_schedule::untrim "$bank results" [$buffer findITerm A] $pins $clock_schedule::result_offset
+    clock_schedule::untrim "$bank results" [$buffer findITerm A] $pins $aim
   }
 }
 
@@ -508,8 +550,8 @@ foreach inst $srams {
 }
 dict for {bank pins} $banks {
   set offsets [lmap pin $pins {expr {[clock_schedule::arrival $pin] - $mean}}]
-  puts [format "SCHEDULE result %s %d registers %+.1f to %+.1f ps" $bank [llength $pins] \
-    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+  puts [format "SCHEDULE result %s %d registers %+.1f to %+.1f ps (aim %+.1f)" $bank [llength $pins] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [clock_schedule::result_aim $bank]]
 }
 unset_case_analysis [get_ports scan_mode]
 
