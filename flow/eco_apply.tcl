@@ -10,7 +10,15 @@ foreach name {ECO_INPUT_DB ECO_RESULTS_DIR} {
     error "ECO: $name is not set"
   }
 }
+# The clock trim (clock_trim.tcl) names its own list and output with ECO_SWAP_LIST and ECO_OUTPUT_DB.
 set list $::env(ECO_RESULTS_DIR)/eco_swaps.tcl
+if {[info exists ::env(ECO_SWAP_LIST)] && $::env(ECO_SWAP_LIST) ne ""} {
+  set list $::env(ECO_SWAP_LIST)
+}
+set output $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+if {[info exists ::env(ECO_OUTPUT_DB)] && $::env(ECO_OUTPUT_DB) ne ""} {
+  set output $::env(ECO_OUTPUT_DB)
+}
 if {![file exists $list]} {
   error "ECO: no list of swaps $list"
 }
@@ -43,5 +51,5 @@ proc eco_swap {name from to} {
 source $list
 puts "ECO swaps applied on the routed database: $applied"
 
-write_db $::env(ECO_RESULTS_DIR)/6_1_fill.odb
+write_db $output
 puts "ECO apply done"

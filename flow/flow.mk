@@ -4,7 +4,7 @@ FLOW_SOURCE  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 FLOW_ROOT    := $(abspath $(FLOW_SOURCE)/..)
 FLOW_BUILD   ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS  = $(FLOW_BUILD)/results/asap7/adige_lmon/base
-FLOW_THREADS ?= 4
+FLOW_THREADS ?= 8
 FLOW_RTL     ?= $(sort $(wildcard $(FLOW_ROOT)/rtl/*.sv))
 FLOW_SDC     := $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc $(FLOW_SOURCE)/flow.sdc
 
@@ -18,7 +18,7 @@ FLOW_ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts grt route eco eco-cells final FORCE
+.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts grt route trim eco eco-cells final FORCE
 
 # Content stamps
 # A fresh checkout gives every file a new date, so each stage waits on a stamp that is rewritten only when
@@ -31,6 +31,7 @@ FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 
+FLOW_STAMP_trim = $(addprefix $(FLOW_SOURCE)/,clock_trim.tcl eco_apply.tcl config_route.mk flow.mk) $(FLOW_SDC)
 FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_apply.tcl config_route.mk) $(FLOW_SDC)
 FLOW_STAMP_eco_cells = $(addprefix $(FLOW_SOURCE)/,eco_cells.tcl eco_cells_extract.tcl eco_cells_route.tcl \
 	config_route.mk) $(FLOW_SDC)
@@ -124,6 +125,7 @@ FLOW_ORFS_FINAL    = $(subst FLOW_VARIANT=scan,FLOW_VARIANT=eco,$(FLOW_ORFS_ROUT
 cts: $(FLOW_SCAN_RESULTS)/4_cts.odb
 grt: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 route: $(FLOW_SCAN_RESULTS)/5_route.odb
+trim: $(FLOW_TRIM_RESULTS)/5_trim.odb
 eco: $(FLOW_FINAL_RESULTS)/6_1_fill.odb
 final: $(FLOW_FINAL_RESULTS)/6_final.gds
 
@@ -136,15 +138,41 @@ $(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb
 $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# Clock trim on the routed database (clock_trim.tcl, eco_apply.tcl)
+# The tree stage aims each scheduled group with the placement's wire estimate, and on R14 extraction
+# still moved two result groups out of plan. This stage measures every group at SS and FF on the
+# routing's extraction, and a group whose worst clock pin is more than TRIM_CENTRE ps from its plan gets
+# threshold-voltage swaps on the buffers that clock it alone, as long as hold at its sinks stays at the
+# hold margin. The first session writes the list of swaps, the second makes them on the routed database
+# with the swap ECO's script. The ECO after it reads the trimmed database, so that setup is repaired on
+# the clocks as they will be.
+FLOW_TRIM_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/trim
+FLOW_TRIM_ENV = export TRIM_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb TRIM_RESULTS_DIR=$(FLOW_TRIM_RESULTS) \
+	TRIM_CENTRE=7.5
+
+$(FLOW_TRIM_RESULTS)/5_trim.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/trim.sha
+	rm -rf $(FLOW_TRIM_RESULTS)
+	mkdir -p $(FLOW_TRIM_RESULTS)
+	$(FLOW_TRIM_ENV); $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/clock_trim.tcl \
+	  RUN_LOG_NAME_STEM=7_0_trim > /dev/null
+	grep -E '^TRIM ' $(FLOW_ECO_LOG)/7_0_trim.log | grep -v ': trial '
+	grep -q '^TRIM done' $(FLOW_ECO_LOG)/7_0_trim.log || { tail -30 $(FLOW_ECO_LOG)/7_0_trim.log; exit 1; }
+	export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_TRIM_RESULTS) \
+	  ECO_SWAP_LIST=$(FLOW_TRIM_RESULTS)/clock_trim_swaps.tcl ECO_OUTPUT_DB=$@; \
+	  $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/eco_apply.tcl RUN_LOG_NAME_STEM=7_0_trim_apply > /dev/null
+	grep -E '^ECO ' $(FLOW_ECO_LOG)/7_0_trim_apply.log
+	grep -q '^ECO apply done' $(FLOW_ECO_LOG)/7_0_trim_apply.log || \
+	  { tail -30 $(FLOW_ECO_LOG)/7_0_trim_apply.log; rm -f $@; exit 1; }
+
 # ECO on the routed database (eco.tcl, eco_apply.tcl)
 # Setup is repaired by threshold-voltage swaps against parasitics extracted from the routing, at SS and
 # FF with the SDC read again. A swap keeps the cell's outline, so the routing stays as it is: the first
 # session writes the list of swaps, the second makes them on the routed database. The result starts a
 # flow variant of its own, from which ORFS writes the final report, netlist and GDS.
 # ORFS's run target pipes the log through tee, so success is read from each script's last line.
-FLOW_ECO_ENV = export ECO_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS)
+FLOW_ECO_ENV = export ECO_INPUT_DB=$(FLOW_TRIM_RESULTS)/5_trim.odb ECO_RESULTS_DIR=$(FLOW_FINAL_RESULTS)
 
-$(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/eco.sha
+$(FLOW_FINAL_RESULTS)/6_1_fill.odb: $(FLOW_TRIM_RESULTS)/5_trim.odb $(FLOW_STAMPS)/eco.sha
 	rm -rf $(FLOW_FINAL_RESULTS)
 	mkdir -p $(FLOW_FINAL_RESULTS)
 	$(FLOW_ECO_ENV); $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/eco.tcl \
