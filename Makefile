@@ -6,14 +6,14 @@ export TMPDIR := /tmp
 
 ROOT    := $(abspath .)
 BUILD   := $(ROOT)/build
-THREADS ?= 4
+THREADS ?= 8
 SIGNOFF := signoff/adige_lmon.toml
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan scan-selftest xprop targets signoff views views-check image-final macro-views
+.PHONY: all cases cases-check model-test bench function early ci clean image scan scan-selftest xprop targets paths signoff views views-check image-final macro-views
 
 all: place
 
@@ -134,6 +134,26 @@ targets:
 	grep -h -E '^(PASS|FAIL|INFO|ERROR|clk_core|check_targets|clock_report|[^ ]+\.odb:)' \
 	  $(TARGETS_BUILD)/check_targets.log $(TARGETS_BUILD)/clock_SS.log $(TARGETS_BUILD)/clock_FF.log; \
 	echo "targets: $$failed of 3 reports failed or could not run"; \
+	test $$failed -eq 0
+
+# Worst paths of the finished database for the release record, on the parasitics that sign-off extracted:
+# setup and the worst path into a result register at SS in the functional mode, hold at FF in both modes.
+# No prerequisite, so that it never starts flow stages; the script fails on a missing database or SPEF.
+PATHS_BUILD = $(BUILD)/paths
+PATHS_SPEF_DIR ?= $(BUILD)/signoff/adige_lmon/parasitics
+PATHS_RUNS = SS:func:setup+results FF:func:hold FF:shift:hold
+
+paths:
+	mkdir -p $(PATHS_BUILD)
+	@failed=0; \
+	for run in $(PATHS_RUNS); do \
+	  IFS=: read corner mode checks <<< "$$run"; \
+	  PATHS_DB=$(TARGETS_DB) PATHS_CORNER=$$corner PATHS_MODE=$$mode PATHS_CHECKS="$${checks//+/ }" \
+	    PATHS_SPEF=$(PATHS_SPEF_DIR)/$$corner.spef openroad -no_init -no_splash -exit flow/path_report.tcl \
+	    > $(PATHS_BUILD)/paths_$${corner}_$$mode.log 2>&1 || failed=$$((failed+1)); \
+	  grep -h -E '^(PATH|  |ERROR|path_report)' $(PATHS_BUILD)/paths_$${corner}_$$mode.log; \
+	done; \
+	echo "paths: $$failed of $(words $(PATHS_RUNS)) reports failed or could not run"; \
 	test $$failed -eq 0
 
 # Register-file views for sign-off, without the kit's placeholder power

@@ -288,6 +288,15 @@ proc clock_report::run {} {
     verdict "$bank.rd_data, [llength $pins] (mean [format %+.1f $average], spread [format %.1f [expr {$high - $low}]])" \
       [format "%+.1f..%+.1f" $low $high] [format "%+.0f +-%.0f" $result_plan $offset_tolerance] \
       [expr {abs($worst - $result_plan) <= $offset_tolerance && abs($worst) <= $offset_limit}]
+    set furthest ""
+    foreach iterm $pins {
+      set offset [expr {[arrival $iterm] - $mean}]
+      if {$furthest eq "" || abs($offset - $result_plan) > abs($furthest_offset - $result_plan)} {
+        set furthest $iterm
+        set furthest_offset $offset
+      }
+    }
+    puts [format "INFO %s furthest from plan: %s/CLK %+.1f ps" $bank [[$furthest getInst] getName] $furthest_offset]
   }
   foreach inst $other_rams {
     set offset [expr {[arrival [$inst findITerm rclk]] - $mean}]
