@@ -4,13 +4,17 @@ Adige-LMON design review
 
 The plan was reviewed against the requirements before design work started, and
 every finding was shown with a failing case. The plan review gave findings R1
-to R20. A second review of the plan gave six more cases, S1 to S6. Every fix
-below is now part of the plan and the interface document, and every finding is
-covered by a testbench run (``test=`` names the run) or by a later check.
+to R20. A second review of the plan gave six more cases, S1 to S6. Findings L1
+to L7 came from the bench and the RTL comparison on the first layouts. Findings
+M1 to M6 were filed against release 1.2. Every fix below is now part of the
+plan and the interface document, and every finding is covered by a testbench
+run (``test=`` names the run) or by a later check, or is marked open.
 
-Three of those checks come with the first full pass and are not written yet:
-the offset measurement script, the scan shift simulation through every chain,
-and the four-state (Icarus) reset simulation.
+Three checks that this table names were written for the first full pass and
+run on every release since: the offset measurement (``flow/clock_report.tcl``,
+run by ``make targets`` on sign-off's extracted parasitics), the scan shift
+simulation through every chain (``make scan``) and the four-state Icarus reset
+simulation of the final netlist (``make xprop``).
 
 .. list-table::
    :header-rows: 1
@@ -323,3 +327,54 @@ and the four-state (Icarus) reset simulation.
      - Byte 52 is masked from PktLen 15 on only.
      - ``test=errors`` (variant case: good and bad global packets of PktLen 12
        to 16 at eight offsets)
+   * - M1
+     - Two result groups stayed out of their scheduled offset on sign-off's
+       extraction through three clock-tree schedules (R9, R12, R13), all judged
+       at the tree's own wire estimate: the tree's trim step is about 23 ps at
+       SS, and the extraction moved lane bank 0's code group 9.4 ps later and
+       flow bank 0's group 3.9 ps earlier than the estimate.
+     - serious
+     - The tree stage aims those two groups at their plan less the bias that
+       R14 measured. A clock trim stage after detailed routing measures every
+       group on the routing's extraction at SS and FF and swaps the threshold
+       voltage of buffers that clock one group alone, with hold checked on
+       every path at the group's sinks.
+     - ``make targets`` (offsets on sign-off's extraction at SS and FF), the
+       trim stage's own before and after table
+   * - M2
+     - R14 ran ``make signoff THREADS=8 FLOW_THREADS=8``, while the Makefile
+       and the flow defaulted to four threads, so ``make signoff`` as the
+       README gave it built another layout than the release.
+     - moderate
+     - Both defaults are eight, the pinned count of every release run, and the
+       README gives the release command.
+     - the release record names the command that it ran
+   * - M3
+     - The release run had no lock beside its clone, so the lock check was not
+       applicable, and the record check compared with R12's figures, two runs
+       old.
+     - moderate
+     - The release clone has the locked limits beside it, and the figures of
+       the release run are recorded with ``--record``.
+     - ``lock`` and ``record`` checks of sign-off in the release run
+   * - M4
+     - The release record gave figures but no path, so what limits the block
+       could not be seen without running the flow.
+     - moderate
+     - ``make paths`` writes excerpts of the worst setup path at SS, the worst
+       hold paths at FF in both modes and the worst path into a result
+       register, and the clock report names the clock pin furthest from plan
+       in every group.
+     - the release record's path excerpts
+   * - M5
+     - A live read of bank 13 waits for as long as an error storm lasts (see
+       L5), and the transponder's AHB master stalls with it.
+     - moderate
+     - Open, for a later functional change.
+     - open; no bench case yet
+   * - M6
+     - The hand-off timing views have no shift-mode arcs and no ``rst_core_n``
+       arc.
+     - moderate
+     - Open.
+     - open; the views check covers the functional arcs only
