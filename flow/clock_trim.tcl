@@ -15,6 +15,9 @@
 # both corners, if it gains at least 0.5 ps and if hold still holds at SS and FF, in both modes, on every
 # path that starts or ends at the group's sinks: the worst such slack must stay at or above the flow's hold
 # margin (HOLD_SLACK_MARGIN), or not fall where it was already below it. No cell can be added after routing.
+# Setup on those paths is left to the swap ECO that follows, as long as it stays above TRIM_SETUP_FLOOR
+# (or does not fall where it was already below it): on R14 that ECO took the worst setup from -24.3 ps
+# to +6.2 ps with 12 swaps.
 #
 # As the swap ECO does, this session writes only the list of swaps (clock_trim_swaps.tcl) and a table of
 # offsets; eco_apply.tcl makes the swaps on the routed database in a session of its own, because OpenRCX
@@ -24,7 +27,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/util.tcl
 
-foreach name {TRIM_INPUT_DB TRIM_RESULTS_DIR FLOW_TIMING_SDC RCX_RULES CORNERS HOLD_SLACK_MARGIN TRIM_CENTRE} {
+foreach name {TRIM_INPUT_DB TRIM_RESULTS_DIR FLOW_TIMING_SDC RCX_RULES CORNERS HOLD_SLACK_MARGIN TRIM_CENTRE
+    TRIM_SETUP_FLOOR} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "TRIM: $name is not set"
   }
@@ -43,6 +47,7 @@ namespace eval trim {
   variable tolerance 15.0
   variable centre $::env(TRIM_CENTRE)
   variable margin $::env(HOLD_SLACK_MARGIN)
+  variable setup_floor $::env(TRIM_SETUP_FLOOR)
   variable gain 0.5
   variable max_steps 8
   # A swapped buffer's input pin has another capacitance, which moves the net above it by a tenth of a
@@ -424,6 +429,7 @@ dict for {name pins} $groups {
   }
   set hold [trim::slack $insts min]
   set setup [trim::slack $insts max]
+  set setup_now $setup
   puts [format "TRIM %s: paths at its sinks before: hold %.1f ps, setup %.1f ps (SS and FF, both modes)" \
     $name $hold $setup]
   for {set step 0} {$step < $trim::max_steps && $error > $trim::centre} {incr step} {
@@ -455,6 +461,14 @@ dict for {name pins} $groups {
         trim::swap $inst $master
         continue
       }
+      set trial_setup [trim::slack $insts max]
+      if {$trial_setup < $trim::setup_floor && $trial_setup < $setup_now} {
+        puts [format "TRIM %s: %s to %s refused, setup %.1f ps at its sinks (was %.1f)" $name [$inst getName] \
+          [$cell getName] $trial_setup $setup_now]
+        trim::swap $inst $master
+        continue
+      }
+      set setup_now $trial_setup
       set hold $trial_hold
       set error $trial_error
       set offsets $trial_offsets

@@ -143,12 +143,12 @@ $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 # still moved two result groups out of plan. This stage measures every group at SS and FF on the
 # routing's extraction, and a group whose worst clock pin is more than TRIM_CENTRE ps from its plan gets
 # threshold-voltage swaps on the buffers that clock it alone, as long as hold at its sinks stays at the
-# hold margin. The first session writes the list of swaps, the second makes them on the routed database
-# with the swap ECO's script. The ECO after it reads the trimmed database, so that setup is repaired on
-# the clocks as they will be.
+# hold margin and setup above TRIM_SETUP_FLOOR ps. The first session writes the list of swaps, the second
+# makes them on the routed database with the swap ECO's script. The ECO after it reads the trimmed
+# database, so that setup is repaired on the clocks as they will be.
 FLOW_TRIM_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/trim
 FLOW_TRIM_ENV = export TRIM_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb TRIM_RESULTS_DIR=$(FLOW_TRIM_RESULTS) \
-	TRIM_CENTRE=7.5
+	TRIM_CENTRE=7.5 TRIM_SETUP_FLOOR=-15
 
 $(FLOW_TRIM_RESULTS)/5_trim.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/trim.sha
 	rm -rf $(FLOW_TRIM_RESULTS)
