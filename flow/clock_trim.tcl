@@ -332,13 +332,19 @@ proc trim::variants {master} {
 # Worst hold and setup slack over both corners and both modes, on paths that start or end at the
 # group's sinks
 proc trim::slack {insts min_max} {
+  lindex [worst_path $insts $min_max] 0
+}
+
+# The same, with the worst path's startpoint and endpoint
+proc trim::worst_path {insts min_max} {
   set worst ""
   foreach side {-from -to} {
     set paths [find_timing_paths $side $insts -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
     foreach path $paths {
       set value [get_property $path slack]
-      if {$worst eq "" || $value < $worst} {
-        set worst $value
+      if {$worst eq "" || $value < [lindex $worst 0]} {
+        set worst [list $value [get_full_name [get_property $path startpoint]] \
+          [get_full_name [get_property $path endpoint]]]
       }
     }
   }
@@ -428,10 +434,12 @@ dict for {name pins} $groups {
     continue
   }
   set hold [trim::slack $insts min]
-  set setup [trim::slack $insts max]
+  set worst_setup [trim::worst_path $insts max]
+  set setup [lindex $worst_setup 0]
   set setup_now $setup
   puts [format "TRIM %s: paths at its sinks before: hold %.1f ps, setup %.1f ps (SS and FF, both modes)" \
     $name $hold $setup]
+  puts [format "TRIM %s: worst setup before from %s to %s" $name {*}[lrange $worst_setup 1 2]]
   for {set step 0} {$step < $trim::max_steps && $error > $trim::centre} {incr step} {
     # Every single swap, measured
     set trials {}
@@ -486,9 +494,10 @@ dict for {name pins} $groups {
       break
     }
   }
-  set setup_after [trim::slack $insts max]
+  set worst_setup [trim::worst_path $insts max]
   puts [format "TRIM %s: paths at its sinks after: hold %.1f ps, setup %.1f ps (was %.1f)" $name $hold \
-    $setup_after $setup]
+    [lindex $worst_setup 0] $setup]
+  puts [format "TRIM %s: worst setup after from %s to %s" $name {*}[lrange $worst_setup 1 2]]
 }
 close $swaps
 
