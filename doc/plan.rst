@@ -692,8 +692,8 @@ timing, and its measured values are part of the hand-off.
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-The schedule as measured on the release layout (run R14), with sign-off's extracted parasitics, is
-below, in ps against the mean arrival at the unscheduled registers (348.4 ps at SS and 206.6 ps at
+The schedule as measured on the release layout (run R15), with sign-off's extracted parasitics, is
+below, in ps against the mean arrival at the unscheduled registers (348.0 ps at SS and 206.5 ps at
 FF). Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
 writes the same table as a plain text file for the hand-off. The SS extraction serves both corners,
 because the platform's rules hold one.
@@ -713,290 +713,290 @@ because the platform's rules hold one.
    * - ``error_bank.large_ram.ram.sram``
      - 2
      - -60
-     - -63.3
-     - -63.4..-63.3
+     - -63.2
+     - -63.3..-63.2
      - -33
-     - -34.5
-     - -34.5..-34.4
+     - -34.3
+     - -34.4..-34.3
      - yes
    * - ``g_flow_bank[0].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -66.2
-     - -66.2..-66.1
+     - -66.0
+     - -66.1..-66.0
      - -33
      - -37.0
-     - -37.1..-37.0
+     - -37.0..-36.9
      - yes
    * - ``g_flow_bank[1].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -50.2
-     - -50.3..-50.2
+     - -57.7
+     - -57.7..-57.6
      - -33
-     - -30.1
-     - -30.1..-30.0
+     - -32.5
+     - -32.6..-32.5
      - yes
    * - ``g_flow_bank[2].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -49.2
-     - -49.6..-48.7
+     - -58.0
+     - -58.4..-57.5
      - -33
-     - -30.9
-     - -31.3..-30.5
+     - -34.2
+     - -34.6..-33.8
      - yes
    * - ``g_flow_bank[3].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.0
-     - -51.5..-50.6
+     - -59.5
+     - -60.0..-59.1
      - -33
-     - -33.0
-     - -33.4..-32.5
+     - -36.0
+     - -36.4..-35.5
      - yes
    * - ``g_flow_bank[4].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -52.0
-     - -52.4..-51.5
+     - -52.5
+     - -52.6..-52.5
      - -33
-     - -34.0
-     - -34.4..-33.5
+     - -34.5
+     - -34.5..-34.4
      - yes
    * - ``g_lane_bank[0].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -54.2
-     - -54.3..-54.2
+     - -52.5
+     - -52.6..-52.5
      - -33
-     - -37.2
-     - -37.2..-37.1
+     - -35.8
+     - -35.8..-35.7
      - yes
    * - ``g_lane_bank[0].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -56.3
-     - -56.4..-56.3
+     - -54.7
+     - -54.7..-54.7
      - -33
-     - -39.3
-     - -39.4..-39.3
+     - -37.8
+     - -37.9..-37.8
      - yes
    * - ``g_lane_bank[1].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -54.9
-     - -54.9..-54.9
+     - -54.4
+     - -54.4..-54.4
      - -33
-     - -37.8
-     - -37.8..-37.8
+     - -37.6
+     - -37.6..-37.6
      - yes
    * - ``g_lane_bank[1].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.7
-     - -51.7..-51.6
+     - -59.8
+     - -59.8..-59.8
      - -33
-     - -31.8
-     - -31.8..-31.7
+     - -34.8
+     - -34.8..-34.7
      - yes
    * - ``g_lane_bank[2].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -47.8
-     - -47.8..-47.7
+     - -56.7
+     - -56.7..-56.6
      - -33
-     - -27.5
-     - -27.5..-27.5
+     - -31.1
+     - -31.1..-31.0
      - yes
    * - ``g_lane_bank[2].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -51.0
-     - -51.0..-50.9
+     - -59.7
+     - -59.7..-59.6
      - -33
-     - -30.8
-     - -30.8..-30.7
+     - -34.0
+     - -34.1..-34.0
      - yes
    * - ``g_lane_bank[3].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -48.3
-     - -48.4..-48.3
+     - -57.5
+     - -57.5..-57.4
      - -33
-     - -29.2
-     - -29.3..-29.2
+     - -32.8
+     - -32.9..-32.8
      - yes
    * - ``g_lane_bank[3].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -49.1
-     - -49.4..-48.8
+     - -58.3
+     - -58.4..-58.3
      - -33
-     - -29.9
-     - -30.2..-29.6
+     - -33.8
+     - -33.8..-33.7
      - yes
    * - ``deskew.lanes[0].write_side.fifo.sram``
      - 1
      - +0
-     - +1.6
-     - +1.6..+1.6
+     - +2.4
+     - +2.4..+2.4
      - +0
-     - +2.7
-     - +2.7..+2.7
+     - +3.4
+     - +3.4..+3.4
      - yes
    * - ``deskew.lanes[1].write_side.fifo.sram``
      - 1
      - +0
-     - -3.5
-     - -3.5..-3.5
+     - -2.8
+     - -2.8..-2.8
      - +0
-     - -0.8
-     - -0.8..-0.8
+     - -0.3
+     - -0.3..-0.3
      - yes
    * - ``deskew.lanes[2].write_side.fifo.sram``
      - 1
      - +0
-     - -0.4
-     - -0.4..-0.4
+     - +0.1
+     - +0.1..+0.1
      - +0
-     - +1.5
-     - +1.5..+1.5
+     - +1.9
+     - +1.9..+1.9
      - yes
    * - ``deskew.lanes[3].write_side.fifo.sram``
      - 1
      - +0
-     - +0.6
-     - +0.6..+0.6
+     - +0.0
+     - -0.0..-0.0
      - +0
-     - +4.9
-     - +4.9..+4.9
+     - +4.5
+     - +4.5..+4.5
      - yes
    * - ``error_bank.rd_data``
      - 64
      - +60
-     - +52.5
-     - +50.3..+55.5
+     - +52.6
+     - +50.4..+55.2
      - +33
-     - +34.7
-     - +32.5..+37.8
+     - +35.1
+     - +32.7..+37.4
      - yes
    * - ``g_flow_bank[0].flow_bank.rd_data``
      - 46
      - +60
-     - +45.6
-     - +44.3..+46.9
+     - +59.1
+     - +57.9..+60.0
      - +33
-     - +29.4
-     - +28.1..+30.6
-     - no (SS)
+     - +38.2
+     - +37.0..+39.1
+     - yes
    * - ``g_flow_bank[1].flow_bank.rd_data``
      - 46
      - +60
-     - +47.7
-     - +46.8..+48.8
+     - +47.8
+     - +46.8..+49.2
      - +33
-     - +31.3
-     - +30.5..+32.4
+     - +31.7
+     - +30.6..+33.0
      - yes
    * - ``g_flow_bank[2].flow_bank.rd_data``
      - 46
      - +60
-     - +63.1
-     - +62.0..+64.3
+     - +59.2
+     - +58.3..+60.7
      - +33
-     - +39.4
-     - +38.3..+40.7
+     - +38.4
+     - +37.3..+39.9
      - yes
    * - ``g_flow_bank[3].flow_bank.rd_data``
      - 46
      - +60
-     - +59.2
-     - +56.7..+60.6
+     - +59.5
+     - +56.8..+60.9
      - +33
-     - +36.5
-     - +34.1..+37.8
+     - +36.7
+     - +34.2..+38.2
      - yes
    * - ``g_flow_bank[4].flow_bank.rd_data``
      - 46
      - +60
-     - +58.7
-     - +57.6..+59.8
+     - +58.8
+     - +57.9..+59.8
      - +33
-     - +35.9
-     - +34.7..+37.1
+     - +36.0
+     - +34.9..+37.0
      - yes
    * - ``g_lane_bank[0].code_bank.rd_data``
      - 46
      - +60
-     - +76.2
-     - +73.7..+78.8
+     - +50.3
+     - +48.0..+52.5
      - +33
-     - +51.4
-     - +49.2..+53.4
-     - no (SS, FF)
+     - +30.2
+     - +28.2..+32.1
+     - yes
    * - ``g_lane_bank[0].set_bank.rd_data``
      - 46
      - +60
-     - +63.9
-     - +61.4..+67.3
+     - +58.6
+     - +51.7..+62.6
      - +33
-     - +42.1
-     - +40.1..+44.8
+     - +41.1
+     - +36.3..+42.9
      - yes
    * - ``g_lane_bank[1].code_bank.rd_data``
      - 46
      - +60
-     - +67.7
-     - +64.9..+69.0
+     - +60.8
+     - +58.7..+62.3
      - +33
-     - +42.1
-     - +39.4..+43.2
+     - +37.3
+     - +35.2..+38.6
      - yes
    * - ``g_lane_bank[1].set_bank.rd_data``
      - 46
      - +60
-     - +66.9
-     - +65.1..+68.7
+     - +60.9
+     - +57.6..+63.7
      - +33
-     - +39.4
-     - +37.9..+40.9
+     - +37.9
+     - +35.8..+39.5
      - yes
    * - ``g_lane_bank[2].code_bank.rd_data``
      - 46
      - +60
-     - +62.0
-     - +60.5..+63.5
+     - +55.4
+     - +53.3..+57.6
      - +33
-     - +41.9
-     - +40.7..+43.1
+     - +39.9
+     - +39.2..+40.8
      - yes
    * - ``g_lane_bank[2].set_bank.rd_data``
      - 46
      - +60
-     - +61.4
-     - +58.6..+62.9
+     - +57.0
+     - +54.0..+58.6
      - +33
-     - +39.7
-     - +37.2..+41.6
+     - +38.2
+     - +35.5..+40.1
      - yes
    * - ``g_lane_bank[3].code_bank.rd_data``
      - 46
      - +60
-     - +63.7
-     - +58.6..+65.5
+     - +61.6
+     - +54.3..+65.0
      - +33
-     - +40.1
-     - +35.6..+42.7
+     - +39.5
+     - +34.3..+41.4
      - yes
    * - ``g_lane_bank[3].set_bank.rd_data``
      - 46
      - +60
-     - +68.1
-     - +65.8..+72.5
+     - +61.5
+     - +57.2..+63.6
      - +33
-     - +42.3
-     - +39.7..+46.4
+     - +39.9
+     - +36.8..+43.3
      - yes
 
 The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each
@@ -1019,7 +1019,13 @@ together, with 5 ps of setup margin, 15 ps of hold margin and 15% of slew
 margin over the limits. The hold margin comes from R9: on the endpoints that
 repair had left at its margin, extraction took at most 8.5 ps of FF hold, and
 at most 14.4 ps on those up to 20 ps above it (``flow/parasitic_correlation.tcl``).
-After detailed routing an ECO stage extracts the routing's parasitics, reads
+Lane bank 0's code group and flow bank 0's group are aimed at their plan less
+the bias between the tree's estimate and the extraction that run R14 measured
+for them. After detailed routing a clock trim stage (``flow/clock_trim.tcl``)
+measures every group at SS and FF on the routing's extraction, and a group with
+a pin more than 7.5 ps from its plan's centre gets threshold-voltage swaps on
+the buffers that clock it alone, as long as hold at its sinks stays at the 15 ps
+margin and setup above -15 ps. After the trim an ECO stage extracts the routing's parasitics, reads
 the SDC again at SS and FF, and repairs setup by threshold-voltage swaps alone.
 A swap keeps the cell's outline and its wires, so the routing stays as it is.
 The swaps are chosen in one session and made on the routed database in another,

@@ -32,7 +32,7 @@ def trim_means(path):
                     raise SystemExit(f"trim_correlation: 'after' line without a group in {path}")
                 means[name] = {"SS": float(after.group(3)), "FF": float(after.group(6))}
                 name = None
-            elif line.startswith("TRIM ") and " after " in line:
+            elif re.match(r"^TRIM\s+after ", line):
                 raise SystemExit(f"trim_correlation: unparsed line in {path}: {line.strip()}")
     if not means:
         raise SystemExit(f"trim_correlation: no group in {path}")

@@ -172,3 +172,14 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 0 (router); DRC and LVS pass
      - 18,315.7; hold buffers 571.2 (7,835 cells)
      - R14: the whole sign-off run from an empty build folder
+   * - R15
+     - 17d832e (synthesis to scan stitch), f220254 (clock tree and routing), 4e00764 (trim to views)
+     - whole ``make signoff`` from an empty build folder, lock beside the clone: clock trim, GDS, sign-off
+       (SIGNOFF PASS), scan, xprop, targets (all offsets within plan), views
+     - 122,968 after synthesis; 131,307 standard cells final
+     - +6.7 / 0 (extracted; -10.7 before the swap ECO of 13 cells)
+     - SS +17.9, FF +7.3 (functional); shift +5.3 at FF
+     - none at global routing
+     - 0 (router); DRC and LVS pass
+     - 18,302.0; hold buffers 556.7 (7,636 cells)
+     - R15: the clock trim on the routed layout, release 1.3

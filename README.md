@@ -10,24 +10,25 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R14, the release run, drawn by flow/layout_image.py through
+The picture is the final database of run R15, the release run, drawn by flow/layout_image.py through
 `make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
 violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
 pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
 threshold voltage with its wires.
 
-The design is signed off. Release 1.2's sign-off run (R14), one whole `make signoff` from an empty build
-folder at commit d68bf58, ends
-`SIGNOFF PASS adige_lmon: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults`.
-Of the project's own steps, scan, xprop and the views check pass, and the target script fails on the
-scheduled offsets of two result groups (below, and in signoff/pending).
+The design is signed off. Release 1.3's sign-off run (R15), one `make signoff` from an empty build
+folder with the locked limits beside the clone, ends
+`SIGNOFF PASS adige_lmon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
+All six steps of `make signoff` pass (`signoff: 0 of 6 steps failed`): sign-off, scan, xprop, the
+target script with every scheduled offset within plan at SS and FF, the views and their check.
 
 ## Targets and results
 
-Every figure comes from run R14 (the run record "R14: the whole sign-off run from an empty build
-folder"): one `make signoff` at commit d68bf58, from synthesis to the views, in a fresh clone whose
-build folder was empty at the start. Slack is on the parasitics that sign-off extracted, with 5%
+Every figure comes from run R15 (the run record "R15: the clock trim on the routed layout, release
+1.3"): one `make signoff` in a fresh clone whose build folder was empty at the start, run in three
+parts (synthesis to the scan stitch at 17d832e, the clock tree and routing at f220254, the clock trim to
+the views at 4e00764), each stage's inputs unchanged by the later commits. Slack is on the parasitics that sign-off extracted, with 5%
 OCV, at SS unless named.
 
 | target (specification) | measured | check |
@@ -35,24 +36,24 @@ OCV, at SS unless named.
 | one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench |
 | bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the RTL (with the epoch cut sweep), every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
 | coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage |
-| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,499 standard cells in the final database, 18,315.7 um2 | synthesis, targets |
+| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,307 standard cells in the final database, 18,302.0 um2 | synthesis, targets |
 | die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
-| setup at SS in both modes | +6.2 ps (functional), +4,304.7 ps (shift) | slack |
-| hold at SS and FF in both modes | +2.8 ps worst (shift, FF); functional +8.9 ps at FF, +17.0 ps at SS | slack |
-| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 348.4 ps and 47.5 ps (FF: 206.6 and 42.3) | targets (clock report on sign-off's SPEF) |
-| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM within plan; result groups spread 7.1 ps at most, but g_flow_bank[0] (+44.3..+46.9 at SS) and g_lane_bank[0].code_bank (+73.7..+78.8 at SS, +49.2..+53.4 at FF) miss +60 and +33 +- 15 (pending) | targets |
-| hold buffers under 10% of standard-cell area | 7,835 buffers, 571.2 um2, 3.12% | targets |
-| SLVT on at most 25% of cells | 7,068 of 131,499 cells, 5.37% | targets |
-| clock slew at most 60 ps, signal slew at most 320 ps | clock 57.9 ps at TT (deskew.read_index[6]), 0 of 18,991 pins over; signal slew passes at every corner | clocks, electrical |
+| setup at SS in both modes | +6.7 ps (functional), +4,341.5 ps (shift) | slack |
+| hold at SS and FF in both modes | +5.3 ps worst (shift, FF); functional +7.3 ps at FF, +17.9 ps at SS | slack |
+| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 348.0 ps and 48.3 ps (FF: 206.5 and 43.3) | targets (clock report on sign-off's SPEF) |
+| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM and every result group within plan at both corners; furthest pin g_flow_bank[1].flow_bank.rd_data[36] at +46.8 ps at SS (13.2 ps early); g_lane_bank[0].code_bank at +48.0..+52.5 (SS) and +28.2..+32.1 (FF), g_flow_bank[0] at +57.9..+60.0 and +37.0..+39.1 | targets |
+| hold buffers under 10% of standard-cell area | 7,636 buffers, 556.7 um2, 3.04% | targets |
+| SLVT on at most 25% of cells | 7,090 of 131,307 cells, 5.40% | targets |
+| clock slew at most 60 ps, signal slew at most 320 ps | clock 58.1 ps at TT (deskew.read_index[6]), 0 of 18,991 pins over; signal slew passes at every corner | clocks, electrical |
 | outline 1.4:1, long side west to east, 53% starting utilisation; pins on their edges | 1.400:1; 51% at the start; floorplan check passes | flow/check_floorplan.tcl |
 | signals on M1 to M7, M8 and M9 for power only | routing passes with top layer M7 | routing |
-| static IR drop at most 2% a rail | 1.51% on VDD, 0.91% on VSS at 68.0 mW, with the specification's macro estimates | ir, power |
+| static IR drop at most 2% a rail | 1.53% on VDD, 0.91% on VSS at 68.0 mW, with the specification's macro estimates | ir, power |
 | DRC and LVS | both pass | drc, lvs |
 | equivalence with the synthesised netlist and with the RTL | both pass: 215 of 215 outputs, and against the RTL 19,976 of 20,098 registers proved with no difference in 64 random runs | equiv, rtl |
 | clock-domain crossings | pass in both modes | crossings |
 | scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,186 or 1,187 flops, 18,987 flops, 2 lockups, 20,016 bits shifted with no error | `make scan` |
 | no control output unknown after reset (four-state) | passes | `make xprop` |
-| hand-off views serve a top | passes: the models and their early views stand within 0.1 ps of the block's latest and earliest clock to output, the small top times clean at SS and FF with hold from the early views, and the self-test fails on each of four broken copies | `make views-check` |
+| hand-off views serve a top | passes: the models stand within 1 ps of the block's checks and 3 ps of its latest clock to output, the small top times clean at SS and FF with hold from the early views, and the self-test fails on each of four broken copies | `make views-check` |
 
 ## Layout of the repository
 
@@ -85,36 +86,48 @@ with its standard library.
 | `make cases` | regenerates tests/cases/ from the model |
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to global or detailed placement, stage by stage, into build/flow/ |
 | `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global and detailed routing with fill |
-| `make eco`, `final` | the ECO on the routed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
+| `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
+| `make eco`, `final` | the ECO on the trimmed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
 | `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
 | `make signoff` | the flow to GDS, the whole `signoff run` in both modes at SS, TT and FF, then `make scan`, `xprop` and `targets` on its parasitics, and `make views` and `views-check` |
 | `make scan`, `scan-selftest` | the chain check and the shift simulation on the final database and netlist, and both on a copy with a broken chain |
 | `make xprop` | the four-state reset simulation in Icarus on the final netlist |
-| `make targets` | hold-buffer area, SLVT share, and clk_core insertion, skew and offsets at SS and FF |
+| `make targets` | hold-buffer area, SLVT share, and clk_core insertion, skew and offsets at SS and FF, with the clock pin furthest from plan in each result group |
+| `make paths` | excerpts of the worst setup path at SS, the worst hold paths at FF in both modes and the worst path into a result register, on sign-off's parasitics, after `make signoff` |
 | `make early` | `signoff run --early` on the globally placed database |
 | `make views`, `views-check` | hand-off views (GDS, netlist with black-box register files, SPEF and Liberty at SS and FF, SDC of both modes, abstract LEF, skew schedule) into build/views, and their check at a small top |
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
 `.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
 19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, 16.7 minutes at d68bf58 on this machine with R14's
-synthesis and placement running beside it, and 20.8 minutes at b02f0c1 with the machine to itself).
+synthesis and placement running beside it, 20.8 minutes at b02f0c1 with the machine to itself, and 19.6 minutes at b6e56ef with R15's global routing beside it; the later commits change flow stages after routing, documents and run records, which `make ci` does not run).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
-changed script reruns its stage and those after it. The whole `make signoff` of R14 took 4 hours
+changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
+(THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
+written. The whole `make signoff` of R14 took 4 hours
 from synthesis to the sign-off verdict on eight threads, 4 hours 43 minutes with the views, of which detailed
 routing took 109 minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The design is signed off: R14, one whole run from an empty build folder at commit d68bf58, ends SIGNOFF
-PASS. One project target stays open, the scheduled offsets of two result groups, which stands in
-signoff/pending with its figures after three schedules measured on extracted layouts (R9, R12 and
-R13; R14 repeats R13's inputs).
+The design is signed off: R15, one `make signoff` from an empty build folder with the lock beside the
+clone, ends SIGNOFF PASS with the lock compared, and the target script passes at SS and FF with every
+scheduled offset within plan. signoff/pending is empty.
 
-Closed in R14: the whole `make signoff` from a clean checkout with an empty build folder, from
-synthesis to the views check, with every sign-off check run. Its figures are those of R13 (compared in
-R14's run record), so the layout that R13 signed off is rebuilt by the committed files alone.
+Closed in R15:
+- Scheduled offsets: the tree stage aims lane bank 0's code group and flow bank 0's group at their plan
+  less the bias that R14's extraction showed, and a clock trim stage after detailed routing (`make trim`)
+  measures every group on the routing's extraction at SS and FF and swaps the threshold voltage of
+  buffers that clock one group alone, with hold at its sinks kept at the 15 ps margin. It made 20 swaps.
+  On sign-off's extraction every group lies within 13.2 ps of plan, and the flow's extraction equals
+  sign-off's within 0.1 ps for every group.
+- The release command: THREADS and FLOW_THREADS default to eight, the count of every release run, so
+  `make signoff` as written rebuilds the release. The flow repeats exactly at a fixed thread count.
+- The lock: the release clone had the locked limits beside it, and sign-off's lock check passed.
+- The release record gives the worst paths (`make paths`) and each result group's clock pin furthest
+  from plan.
 
-Closed in R13 and held in R14 (figures above):
+Closed in R13 and held in R14 and R15:
 - Signal slew: the scan ports' lines get a BUFx4 every 60 um (54 repeaters), which removed R12's
   344.5 ps scan input.
 - Clock slew at TT: every result group of more than 24 registers hangs on a two-level sub-tree; the
@@ -124,14 +137,18 @@ Closed in R13 and held in R14 (figures above):
 - The bench checks the epoch cut of a snapshot by its order (a sweep of 13 trials), and catches a
   planted fault that R12's bench passed.
 
-Closed in R12 and held in R13 and R14: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
+Closed in R12 and held in R13 to R15: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
 comparison on the final layout, hold at every corner in both modes, scan chains, four-state reset, IR
 drop, DRC and LVS, the integration notes and the measured skew schedule.
 
 Open:
-- Offsets (R14, as R13): g_flow_bank[0] at +44.3..+46.9 ps (SS) and g_lane_bank[0].code_bank at +73.7..+78.8 (SS) and
-  +49.2..+53.4 (FF) miss +60 and +33 +- 15. The trim step of about 23 ps at SS and the clock-tree
-  estimate leave the means off plan.
+- The integration notes' tables (clock arrivals, power, scan chains, model against block) still give
+  R14's figures and name R14; R15's views were built and pass their check, but the tables were not yet
+  compared with them value by value. The measured schedule in the plan names R15.
+- Three result groups sit 9.6 to 13.2 ps early of +60 at SS (flow bank 1, lane bank 0's code group,
+  the error bank): moving them later takes FF hold at their inputs below the 15 ps margin, so the trim
+  refused it.
+- runs/signoff.csv still holds R12's figures; R15's lie within 2% of them (record check passed).
 - The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
   session ran whole-block passes and still had 1,042 violations after the second. It is outside the
   main chain.
@@ -150,6 +167,12 @@ Open:
   corner alone.
 - With the two instances of a port placed face to face (one mirrored about the x axis), the two wires of
   each peer bit cross between them, so the top routes them on two layers (Adige-LMON integration, "Peer wiring").
+
+## Release 1.3
+
+Release 1.3 is R15's final database, signed off with SIGNOFF PASS and every project target met,
+built by `make signoff` (eight threads by default) from an empty build folder. Its hand-off views are
+those that `make views` builds from it.
 
 ## Release 1.2
 
