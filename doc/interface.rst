@@ -1150,21 +1150,59 @@ carry between the reads.
 Wait states
 -----------
 
-A live counter read waits in its bank until at most one update is queued, which
-under the densest legal traffic is a few cycles. The block takes at most 32
-bytes every two cycles, and a data packet takes at least 28 bytes with its
-delimiters, so the per-VL and per-SL banks get at most 16/28 = 0.571 updates per
-cycle each. The queues also merge updates of one counter. A snapshot read waits
-until the bank holds no update from before the last snapshot.
-
 A counter read takes at most 4 + ceil((N + 7)/4) clk_fab wait states, where N is
 the number of clk_core cycles the bank takes from the request to the data. An
 idle bank gives 6 wait states. A SNAP_COUNT read takes 5 to 6, a COMMAND write 6
 to 8 plus any drain of old updates before a snapshot, and a second CONFIG write
 right after a first one 5 to 6. These figures come from the control unit's own
-simulation over several clock ratios. The testbench measures the longest counter
-read wait under the densest legal traffic, back-to-back packets of 26 bytes, and
-we plan on 16 wait states.
+simulation over several clock ratios. We plan on 16 wait states for every
+counter read under any traffic, which allows N up to 41, or 40 cycles more than
+an idle bank.
+
+A live counter read of banks 0 to 12 waits in its bank until at most one update
+is queued, which under the densest legal traffic is a few cycles. The block
+takes at most 32 bytes every two cycles, and a data packet takes at least 28
+bytes with its delimiters, so the per-VL and per-SL banks get at most 16/28 =
+0.571 updates per cycle each. The queues also merge updates of one counter.
+
+Bank 13 takes CRC errors and credit errors, whose sum can stay above one update
+per cycle for as long as a link is bad (an error storm). Its reads therefore
+never wait for the queue to empty. A live read of bank 13 takes the SRAM port in
+the first cycle that it reaches the bank, however many updates are queued,
+unless updates from before the last snapshot are still queued. It then waits
+until they are gone or at most one update is queued.
+
+A snapshot read of any bank waits until the bank holds no update from before
+the last snapshot. The engine issues one queued update in every cycle that no
+read takes. Bank 13's queue holds 21 entries and its two input stages hold old
+updates for two cycles after the snapshot, so the old updates are gone at most
+21 + 2 cycles after the snapshot, and one cycle later if a live read was
+granted meanwhile. A read of bank 13 therefore waits at most 24 cycles, N is at
+most 25 and the read takes at most 12 wait states, whatever the traffic. The
+testbench measures the longest live and snapshot read of bank 13 during a storm,
+and the longest counter read under back-to-back packets of 26 bytes, and holds
+both to 16.
+
+A live read returns the counter with every update that the bank has issued to
+it before the read took the port. The two updates still being added and
+written are forwarded into it. Updates of that counter that are still queued,
+or still in the two input stages, are not included, and the next read returns
+them. During a storm, a live read of bank 13 can therefore lag the errors of a
+counter by its queued entries, the head and at most one behind it. A read never adds to or writes a counter, so no update is lost
+or counted twice by it, and a read delays the update at the head of the queue
+by one cycle. Which side of a snapshot an update lands on does not depend on
+reads.
+
+Bank 13's queue holds one new entry behind the head for each of the 20 counters
+that its inputs can move, so without a snapshot a storm can never fill it. In
+the cycles after a snapshot the old entries take no merges, so old and new
+entries share the queue until the old ones drain. With K counters moving, the
+old entries drain at one per cycle while new entries appear at no more than the
+11/7 updates per cycle of both inputs together, so the queue holds at most
+K + 1 + 4K/11 entries. That is within 21 for a storm that moves 14 counters or
+fewer. A storm that moves more of them while a snapshot is taken can overflow
+the queue and lose an update, as in release 1.3. Bank 13's overflow pulse shows
+it to the testbench, and no register shows it.
 
 
 Peer exchange

@@ -242,8 +242,8 @@ holds one new entry at most, and with ``DATA_VLS`` = 4 that is 1 + 12 + 8 = 21
 entries (VCRC and ICRC on six VL indices, FCTBS and FCCL on four VLs), so bank
 13's queue is sized 2 x (``DATA_VLS`` + 2) + 2 x ``DATA_VLS`` + 1 = 21 and the
 other banks keep the default depth. While such a storm lasts the queue never
-falls to one entry, so a live read of bank 13 waits until the errors stop. That
-wait is open.
+falls to one entry, so in release 1.3 a live read of bank 13 waited until the
+errors stopped. ECO 1 (below) grants bank 13's reads at once.
 
 Register interface
 ------------------
@@ -1107,3 +1107,87 @@ breaks a copy of the finished database twice, with a floating scan input and
 with a lockup latch swapped for the transparent-high latch, and expects the
 check to fail on both and the shift simulation on the first. The simulation has
 no delays, so a latch open on the wrong phase still shifts correctly there.
+
+
+ECO 1: bank 13's read grant
+===========================
+
+Release 1.3 grants a counter read only while at most one update is queued in
+the bank. During an error storm bank 13's queue never falls that low, so
+``ahb_hreadyout`` stayed low for as long as the storm lasted. ECO 1 changes the
+grant of bank 13 alone and is made as a functional ECO on release 1.3's routed
+database.
+
+Change
+------
+
+``lmon_cnt_bank`` gets a parameter ``READ_FIRST``, set only on ``error_bank``.
+With it the read room becomes
+
+    ``read_room = ~entry_valid[1] | ~old_queued``
+
+so a read takes the SRAM port at once unless old entries are draining. A
+granted read keeps the head for one cycle and writes nothing. Bank 13's queue
+holds one new entry behind the head for every counter that its inputs reach,
+so an arrival always finds an entry to merge into or a free one, and the read
+can never push an update out. While old entries drain after a snapshot they
+take no merges, and a read then waits, so that the drain is not made longer.
+The wait bound, what a read returns and the overflow limit after a snapshot are
+derived in the interface document (Adige-LMON interface, section Wait states).
+
+The other 13 banks keep the released grant. Their queues are sized for bursts
+on top of one read room, not for every counter, so a read that took the port
+whatever the queue held could push a burst over their depth. Their inputs stay
+below one update per cycle on average, so their reads are granted within a few
+cycles. Changing one instance keeps the ECO to one grant net. A change in every
+instance would be a fourteen-fold patch that buys nothing for those banks.
+
+Size of the change
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - change
+   * - modules
+     - ``lmon_cnt_bank`` (parameter and read room), ``adige_lmon`` (parameter on ``error_bank``)
+   * - instances
+     - ``error_bank`` only
+   * - registers added
+     - none
+   * - netlist
+     - new logic for ``error_bank.read_grant`` only; every other net keeps its driver
+
+The grant net carries a keep attribute in the patched RTL, so synthesis leaves
+it as a net of its own. The released netlist has its own grant net, which the
+ECO finds by its function, and the new logic drives that net's loads. Every
+register and SRAM pin downstream then computes what the patched RTL's
+synthesis computes, and nothing else changes.
+
+ECO stage
+---------
+
+The ECO runs on release 1.3's final database in a build folder of its own.
+
+1. The patched RTL is synthesised with the release flow's settings.
+2. ``flow/eco_netlist.py`` simulates the released netlist and the new synthesis
+   from the same random register values and finds every register, SRAM pin and
+   output whose function differs. It finds the released grant net by its
+   function, builds the new grant from the new synthesis, reusing every
+   released net with the same function, removes the gates left without loads,
+   and checks every register, SRAM pin and output against the new synthesis.
+3. The OpenROAD stage applies the change list, places the new cells with every
+   other cell locked, takes the wires off the nets whose pins changed, routes
+   them incrementally (global route between -start_incremental and
+   -end_incremental, then detailed route), repairs antennas, fills and joins
+   the supplies, and repairs any setup, hold or slew miss that the change
+   causes, on the new cells only.
+4. Sign-off runs at the level ``adige_lmon_eco1``, whose limits equal release
+   1.3's, with [frozen] keeping ports, pins, pin order, outline, placement and
+   the clock tree against release 1.3's final database. The project's own
+   checks (scan, four-state reset, targets, paths and views) run on the ECO
+   database.
+
+No flop is added, so the clock tree is not touched.
