@@ -6,7 +6,9 @@ The plan was reviewed against the requirements before design work started, and
 every finding was shown with a failing case. The plan review gave findings R1
 to R20. A second review of the plan gave six more cases, S1 to S6. Findings L1
 to L7 came from the bench and the RTL comparison on the first layouts. Findings
-M1 to M6 were filed against release 1.2. Every fix below is now part of the
+M1 to M6 were filed against release 1.2. G6 and H1 to H4 were filed against
+releases 1.2 and 1.3, and E1 to E23 came from the review of ECO 1's plan, made
+from the interface document and the change's plan alone. Every fix below is now part of the
 plan and the interface document, and every finding is covered by a testbench
 run (``test=`` names the run) or by a later check, or is marked open.
 
@@ -378,3 +380,143 @@ simulation of the final netlist (``make xprop``).
      - moderate
      - Open.
      - open; the views check covers the functional arcs only
+   * - G6
+     - A live read of bank 13 waits for as long as an error storm lasts, and the transponder's AHB master stalls with it (M5).
+     - serious
+     - ECO 1: bank 13 grants a read at once unless old entries drain (``READ_FIRST``). The bound is 12 wait states under any traffic (Adige-LMON interface, section Wait states).
+     - ``test=ahb`` storm phase: 9,462 cycles at about 1.5 updates per cycle on 14 counters, back-to-back live, snapshot and wide reads, longest wait 7 (live) and 9 (snapshot); on release 1.3's RTL the same run fails at 2,333 wait states
+   * - H1
+     - The block had no working way to add a cell after routing; ``make eco-cells`` routed the whole block on R12.
+     - serious
+     - The ECO stage clears the guides of every net that keeps its wires, and hides the routed nets outside the change's window from the router for the routing session; see the ECO 1 run record for the cause.
+     - ECO 1 run record: cells added and removed, nets rerouted, violations by pass, time and memory
+   * - H2
+     - R15 was made in three parts at three commits.
+     - moderate
+     - The release 1.4 run is one ``make signoff`` at the release commit from an empty build folder, resumed only at that commit.
+     - open: the release 1.4 run has not been made
+   * - H3
+     - The released layout sits at the edge of several limits (insertion 348.0 ps, clock slew 58.1 ps, flow bank 1 13.2 ps early, FF hold +7.3 and +5.3 ps).
+     - moderate
+     - ECO 1 adds no flop and leaves the clock tree alone; ``make targets`` and ``make paths`` run on the ECO database.
+     - ECO 1 run record, before and after
+   * - H4
+     - runs/signoff.csv held R12's figures and the integration notes' tables named R14.
+     - moderate
+     - ``SIGNOFF_FLAGS=--record`` on the release run of each level, and the tables refilled from it.
+     - open until the release 1.4 run
+   * - E1
+     - Storm at the highest rate of both inputs: a live read of bank 13 must take 6 wait states.
+     - minor
+     - None needed.
+     - ``test=ahb`` storm phase (longest live read 7)
+   * - E2
+     - The lag of a live read was given in entries, not in cycles, and left out the input stages.
+     - moderate
+     - The interface document gives the lag as the entries queued for that counter and the two input stages.
+     - ``test=ahb`` storm phase bounds every live read by the model's count at its answer and by the last snapshot below
+   * - E3
+     - Credit events can come faster than the one update per cycle that the credit unit sends, so its pending counts grow while they last.
+     - moderate
+     - Open. Counts are exact once the storm ends.
+     - ``test=fcburst`` and the storm phase check exact totals after the drain
+   * - E4
+     - "A storm can never fill the queue" is wrong: with 20 counters moving the queue fills to 21 entries but never overflows.
+     - minor
+     - Wording corrected.
+     - open: no run moves all 20 counters yet
+   * - E5
+     - The queue depth of bank 13 follows ``DATA_VLS``, which the document did not say.
+     - moderate
+     - The depth is 4 x ``DATA_VLS`` + 5, which the plan gives.
+     - sign-off runs at ``DATA_VLS`` = 4 only
+   * - E6
+     - A read leaves out the queued entries of its counter, and the next read returns them.
+     - minor
+     - None needed.
+     - ``test=ahb`` storm phase (monotone live reads, exact totals)
+   * - E7
+     - A live read during a counter's first update after a snapshot could miss the forward of the writes in flight.
+     - moderate
+     - None in the design: the forward matches the full SRAM address, half included.
+     - open: the storm phase did not catch a planted fault that skips the forward
+   * - E8
+     - Which side of the cut an update lands on can only be checked by totals, since the port-to-bank latency is not given.
+     - minor
+     - None needed.
+     - ``test=snapshots`` epoch cut sweep and the storm phase's snapshot bounds
+   * - E9
+     - The wait bound of 12 is derived, but the bench holds reads to 16.
+     - minor
+     - The bench prints both figures.
+     - ``test=ahb`` storm phase (FIGURE lines)
+   * - E10
+     - The plan's read room did not say that a snapshot read still waits for old entries.
+     - serious
+     - The grant keeps the snapshot gate (``~rd_copy | ~old_queued``); the plan says so.
+     - ``test=ahb`` storm phase snapshot reads right after each SNAPSHOT
+   * - E11
+     - After a snapshot in a storm that moves more than 14 of bank 13's counters, old and new entries can overflow the queue and lose an update, as in release 1.3.
+     - serious
+     - Open. The queue counts one new entry for each counter, not the old ones. A fix needs a deeper queue or back-pressure on the producers, which is not an ECO-sized change.
+     - open; the storm phase stays at 14 counters, and a 20-counter trial with snapshots did not overflow
+   * - E12
+     - At 14 counters the overflow bound leaves less than one entry of margin, and old updates in the input stages add to it.
+     - moderate
+     - Open with E11.
+     - open with E11
+   * - E13
+     - A second snapshot right after a drain could make a waiting read sit through two drains.
+     - moderate
+     - None in the design: a read is granted in the first cycle that no old entry is queued, and the next snapshot waits until the writes in flight are done too.
+     - ``test=ahb`` storm phase with 15 epoch ticks (EPOCH = 19)
+   * - E14
+     - A core reset in mid-storm with a read in flight: the answer window is not exact.
+     - minor
+     - None needed for ECO 1.
+     - ``test=resets``
+   * - E15
+     - A wide read's latch across a core or fab reset is not specified.
+     - moderate
+     - Open.
+     - open
+   * - E16
+     - The first access in the cycle STATUS[5] falls is not defined.
+     - minor
+     - None needed for ECO 1.
+     - ``test=resets``
+   * - E17
+     - The no-tearing rule was stated for 46-bit counters only.
+     - minor
+     - The rule covers every counter, read low then high.
+     - ``test=ahb`` storm phase wide reads (high word from the latch)
+   * - E18
+     - A CLEAR during a storm: input stages and pending counts are not covered, and a clear during a drain is not described.
+     - moderate
+     - Open.
+     - ``test=enc64`` clear check; open for the storm
+   * - E19
+     - Banks 0 and 4 to 7 can get one update per cycle for a long time (continuous SKIP ordered sets, peer drops during flow-control bursts), and then their reads can wait as bank 13's did.
+     - serious
+     - Open. Their queues are sized for bursts on top of one read room, so ECO 1 leaves their grant as released.
+     - open; no run holds one update per cycle on those banks
+   * - E20
+     - The storm is the same in both encodings, and a generator that breaks the 64b/66b window weakens it.
+     - minor
+     - None needed.
+     - the storm phase runs in 8b/10b
+   * - E21
+     - The wait formula builds in the 1 GHz to 250 MHz clock ratio.
+     - minor
+     - None needed.
+     - ``test=ahb``
+   * - E22
+     - The plan said "at once unless old entries are draining", while the grant also comes with one old entry queued.
+     - minor
+     - Wording corrected.
+     - ``test=ahb`` storm phase
+   * - E23
+     - A fab reset while a bank-13 read waits on a drain.
+     - minor
+     - None needed for ECO 1.
+     - ``test=resets``

@@ -809,7 +809,7 @@ except in bank 13, where they are 64 bits.
 
 The VL index of a packet is its VL when VL < ``DATA_VLS``, 15 for VL15, and 14 for
 every other VL (the shared entry). With ``DATA_VLS`` = 15, index 14 is VL 14
-itself. With the default of 8, indices 8 to 13 never move.
+itself. With the default of 4, VL indices 4 to 13 never move.
 
 Error kinds in bank 13 are 0 VCRC, 1 ICRC, 2 FCTBS and 3 FCCL. Kinds 2 and 3 never
 move on index 14 or 15, since credit is not checked there.
@@ -1144,7 +1144,7 @@ A low-word read fetches the whole counter from the core and latches it. A
 high-word read of the same bank, index and copy as the latch returns the latched
 bits at once, with no core access. A high-word
 read that does not match the latch is fetched from the core like a low-word read
-and latches too. A 46-bit counter read low then high is therefore never torn by a
+and latches too. A counter read low then high (46 or 64 bits) is therefore never torn by a
 carry between the reads.
 
 Wait states
@@ -1174,8 +1174,8 @@ until they are gone or at most one update is queued.
 
 A snapshot read of any bank waits until the bank holds no update from before
 the last snapshot. The engine issues one queued update in every cycle that no
-read takes. Bank 13's queue holds 21 entries and its two input stages hold old
-updates for two cycles after the snapshot, so the old updates are gone at most
+read takes. Bank 13's queue holds 21 entries (4 x ``DATA_VLS`` + 5) and its two input
+stages hold old updates for two cycles after the snapshot, so the old updates are gone at most
 21 + 2 cycles after the snapshot, and one cycle later if a live read was
 granted meanwhile. A read of bank 13 therefore waits at most 24 cycles, N is at
 most 25 and the read takes at most 12 wait states, whatever the traffic. The
@@ -1188,13 +1188,17 @@ it before the read took the port. The two updates still being added and
 written are forwarded into it. Updates of that counter that are still queued,
 or still in the two input stages, are not included, and the next read returns
 them. During a storm, a live read of bank 13 can therefore lag the errors of a
-counter by its queued entries, the head and at most one behind it. A read never adds to or writes a counter, so no update is lost
+counter by its queued entries (the head and at most one behind it) and by the
+two input stages. An entry waits at most 21 cycles in the queue, so a live read
+includes every update that entered the bank 24 cycles or more before the read
+took the port. A read never adds to or writes a counter, so no update is lost
 or counted twice by it, and a read delays the update at the head of the queue
 by one cycle. Which side of a snapshot an update lands on does not depend on
 reads.
 
 Bank 13's queue holds one new entry behind the head for each of the 20 counters
-that its inputs can move, so without a snapshot a storm can never fill it. In
+that its inputs can move, so without a snapshot a storm can fill it but never
+overflow it. In
 the cycles after a snapshot the old entries take no merges, so old and new
 entries share the queue until the old ones drain. With K counters moving, the
 old entries drain at one per cycle while new entries appear at no more than the

@@ -1126,12 +1126,16 @@ With it the read room becomes
 
     ``read_room = ~entry_valid[1] | ~old_queued``
 
-so a read takes the SRAM port at once unless old entries are draining. A
-granted read keeps the head for one cycle and writes nothing. Bank 13's queue
+so a read takes the SRAM port at once unless old entries are draining and two
+or more entries are queued. A snapshot read still waits until no old entry is
+queued (``~rd_copy | ~old_queued``), where ``old_queued`` covers the queue and
+both input stages. A granted read keeps the head for one cycle and writes
+nothing. Bank 13's queue
 holds one new entry behind the head for every counter that its inputs reach,
 so an arrival always finds an entry to merge into or a free one, and the read
 can never push an update out. While old entries drain after a snapshot they
-take no merges, and a read then waits, so that the drain is not made longer.
+take no merges, and a read then waits, so that the drain is made longer by
+one cycle at most.
 The wait bound, what a read returns and the overflow limit after a snapshot are
 derived in the interface document (Adige-LMON interface, section Wait states).
 

@@ -122,129 +122,121 @@ reason = "the core reset is asserted asynchronously and released through lmon_re
 # The release level draws its mutants over every module. This level draws them in the module that ECO 1
 # changes, so every other module is simulated as written.
 [[mutants.keep]]
-module = "adige_lmon.sv"
+module = "lmon_ahb"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_ahb.sv"
+module = "lmon_align_64b66b"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_align_64b66b.sv"
+module = "lmon_align_8b10b"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_align_8b10b.sv"
+module = "lmon_cdc_handshake"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_cdc_handshake.sv"
+module = "lmon_cdc_toggle"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_cdc_toggle.sv"
+module = "lmon_clock_gate"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_clock_gate.sv"
+module = "lmon_clock_mux"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_clock_mux.sv"
+module = "lmon_cnt_front"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_cnt_bank.sv"
+module = "lmon_control"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_cnt_front.sv"
+module = "lmon_core_regs"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_control.sv"
+module = "lmon_crc"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_core_regs.sv"
+module = "lmon_crc_data"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_crc.sv"
+module = "lmon_crc_link"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_crc_data.sv"
+module = "lmon_crc_shift"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_crc_link.sv"
+module = "lmon_credit"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_crc_shift.sv"
+module = "lmon_decode_8b10b"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_credit.sv"
+module = "lmon_deskew"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_decode_8b10b.sv"
+module = "lmon_deskew_lane"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_deskew.sv"
+module = "lmon_event_merge"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_deskew_lane.sv"
+module = "lmon_lane"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_event_merge.sv"
+module = "lmon_parser"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_lane.sv"
+module = "lmon_passthru"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_parser.sv"
+module = "lmon_ram_128x64"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_passthru.sv"
+module = "lmon_ram_32x46"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_ram_128x64.sv"
+module = "lmon_reset_delay"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_ram_32x46.sv"
+module = "lmon_reset_stretch"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_reset_delay.sv"
+module = "lmon_reset_sync"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_reset_stretch.sv"
+module = "lmon_snapshot_ctl"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_reset_sync.sv"
+module = "lmon_sync"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_snapshot_ctl.sv"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_sync.sv"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_timebase.sv"
+module = "lmon_timebase"
 reason = "unchanged by ECO 1, and mutated at the release level"
