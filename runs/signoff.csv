@@ -1,15 +1,15 @@
 name,figure,value
 adige_lmon,bench_cycles_per_word,2
-adige_lmon,cell_area_um2,18312.9
+adige_lmon,cell_area_um2,18302
 adige_lmon,core_area_um2,36636.6
 adige_lmon,die_area_um2,37480.1
 adige_lmon,excepted_endpoints,460
 adige_lmon,exceptions,15
-adige_lmon,hold_slack_ns,0.005311
+adige_lmon,hold_slack_ns,0.005301
 adige_lmon,max_delays_ns,5
 adige_lmon,period_ns,1
-adige_lmon,power_mw,67.6299
-adige_lmon,setup_slack_ns,0.006019
+adige_lmon,power_mw,67.9828
+adige_lmon,setup_slack_ns,0.006735
 adige_lmon,synth_cells,122950
-adige_lmon,timed_endpoints,96342
-adige_lmon,wire_length_um,796143
+adige_lmon,timed_endpoints,97233
+adige_lmon,wire_length_um,795906
