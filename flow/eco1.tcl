@@ -84,21 +84,21 @@ foreach net [$block getNets] {
 }
 puts "ECO1 nets with changed pins: [dict size $touched]"
 
-# Room for the new cells
-# Each new cell starts at the centre of the cells that it connects to, and the fill cells around that
-# point are taken out, so that the legaliser moves only the new cells, into the sites that fill held.
-set window_x [ord::microns_to_dbu 2.0]
-set window_y [ord::microns_to_dbu 0.6]
-set bin [ord::microns_to_dbu 10.0]
-set fill_bins [dict create]
+# Fill and decap cells come out before the change, so that the new cells find room beside their pins
+# and the router does not carry the 160,000 fill cells, which took it past the machine's memory. The
+# same filler placement puts them back after routing, under their own names in every row that gained
+# no cell.
+set fill_before 0
 foreach inst [$block getInsts] {
   if {[is_filler $inst]} {
-    lassign [$inst getLocation] fx fy
-    dict lappend fill_bins "[expr {$fx / $bin}],[expr {$fy / $bin}]" $inst
+    incr fill_before
   }
 }
-# A new cell that drives or reads only other new cells starts at the centre of those, once they have a
-# place of their own.
+remove_fillers
+puts "ECO1 fill cells taken out: $fill_before"
+
+# A new cell starts at the centre of the cells that it connects to. One that drives or reads only other
+# new cells starts at the centre of those, once they have a place of their own.
 set placed [dict create]
 set waiting $added
 while {[llength $waiting] > 0} {
@@ -126,46 +126,15 @@ while {[llength $waiting] > 0} {
       lappend still $inst
       continue
     }
-    set x [expr {$x / $count}]
-    set y [expr {$y / $count}]
-    $inst setLocation $x $y
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
     $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] [list $x $y]
+    dict set placed [$inst getName] 1
   }
   if {[llength $still] == [llength $waiting]} {
     error "ECO1: new cells [lmap inst $still {$inst getName}] connect to no placed cell"
   }
   set waiting $still
 }
-
-set fill_removed {}
-dict for {name position} $placed {
-  lassign $position x y
-  set left [expr {$x - $window_x}]
-  set right [expr {$x + $window_x}]
-  set bottom [expr {$y - $window_y}]
-  set top [expr {$y + $window_y}]
-  for {set bx [expr {$left / $bin - 1}]} {$bx <= $right / $bin} {incr bx} {
-    for {set by [expr {$bottom / $bin - 1}]} {$by <= $top / $bin} {incr by} {
-      if {![dict exists $fill_bins "$bx,$by"]} {
-        continue
-      }
-      set kept {}
-      foreach other [dict get $fill_bins "$bx,$by"] {
-        set fill_box [$other getBBox]
-        if {[$fill_box xMax] > $left && [$fill_box xMin] < $right &&
-            [$fill_box yMax] > $bottom && [$fill_box yMin] < $top} {
-          lappend fill_removed [$other getName]
-          odb::dbInst_destroy $other
-        } else {
-          lappend kept $other
-        }
-      }
-      dict set fill_bins "$bx,$by" $kept
-    }
-  }
-}
-puts "ECO1 fill cells taken out: [llength $fill_removed]"
 
 # Legalisation of the new cells alone
 set locked {}
@@ -204,20 +173,73 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $results/eco1_congestion.rpt
 
-# Guides of the nets that keep their wires
+# Routing window
+# The window spans the guides of the touched nets and 10 um more on every side.
+proc guide_box {net} {
+  set box {}
+  foreach guide [$net getGuides] {
+    set rect [$guide getBox]
+    set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    if {$box eq {}} {
+      set box $edges
+    } else {
+      lassign $box x0 y0 x1 y1
+      lassign $edges a0 b0 a1 b1
+      set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+    }
+  }
+  return $box
+}
+
+set window {}
+dict for {name net} $touched {
+  set box [guide_box $net]
+  if {$box eq {}} {
+    continue
+  }
+  if {$window eq {}} {
+    set window $box
+  } else {
+    lassign $window x0 y0 x1 y1
+    lassign $box a0 b0 a1 b1
+    set window [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+  }
+}
+if {$window eq {}} {
+  error "ECO1: the touched nets have no guides"
+}
+set margin [ord::microns_to_dbu 10.0]
+lassign $window x0 y0 x1 y1
+set window [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+puts "ECO1 routing window: [lmap edge $window {format %.2f [ord::dbu_to_microns $edge]}] um"
+
+# Nets that keep their wires
 # The final database still holds every net's global-routing guides, and the detailed router routes every
-# net that has guides, so the whole block would be routed again (R12's ECO). Only the touched nets keep
-# theirs.
+# net that has guides, so the whole block would be routed again (R12's ECO). Those nets lose their
+# guides here. Even so, the router's first passes take every routed net into their workers, and on the
+# whole block that took it past the machine's memory. A routed net whose guides lie wholly outside the
+# window is therefore marked special for the routing session, which hides it from the router, and is
+# marked regular again after it. Its wires are far from every new wire, so hiding them costs nothing.
+lassign $window wx0 wy0 wx1 wy1
 set cleared 0
+set hidden {}
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
+    set box [guide_box $net]
     if {[llength [$net getGuides]] > 0} {
       $net clearGuides
       incr cleared
+    }
+    if {$box ne {}} {
+      lassign $box a0 b0 a1 b1
+      if {$a1 < $wx0 || $a0 > $wx1 || $b1 < $wy0 || $b0 > $wy1} {
+        $net setSpecial
+        lappend hidden $net
+      }
     }
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
@@ -226,7 +248,14 @@ foreach net [$block getNets] {
     }
   }
 }
-puts "ECO1 nets to route: $unrouted; guides cleared on $cleared routed nets"
+puts "ECO1 nets to route: $unrouted; guides cleared on $cleared routed nets, [llength $hidden] outside the\
+  window hidden from the router"
+set wires_before 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wires_before
+  }
+}
 
 # Detailed routing with the flow's own arguments
 set route_args {}
@@ -247,8 +276,17 @@ for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route {*}$route_args} message]} {
     break
   }
-  if {$attempt > 3 || ![regexp {DRT-1231} $message] ||
-      ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  # The router names the pin in its log, not in the error, so the pin is read from this run's log.
+  set pin {}
+  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+  if {[file exists $log_file]} {
+    set log [open $log_file]
+    foreach line [split [read $log] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin
+    }
+    close $log
+  }
+  if {$attempt > 3 || ![regexp {DRT-1231} $message] || $pin eq {}} {
     error "ECO1: detailed routing stopped: $message"
   }
   set iterm [$block findITerm $pin]
@@ -256,11 +294,27 @@ for {set attempt 1} {1} {incr attempt} {
     error "ECO1: detailed routing stopped at pin $pin, which has no net"
   }
   set net [$iterm getNet]
+  if {[$net isSpecial]} {
+    $net clearSpecial
+    set hidden [lsearch -all -inline -not -exact $hidden $net]
+  }
+  global_route -start_incremental
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  global_route -end_incremental
   puts "ECO1 router retried without the wires of [$net getName] (pin $pin)"
 }
+foreach net $hidden {
+  $net clearSpecial
+}
+set wires_after 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wires_after
+  }
+}
+puts "ECO1 nets with wires: $wires_before before routing, $wires_after after"
 set violations [detailed_route_num_drvs]
 puts "ECO1 detailed-route violations: $violations"
 if {$violations != 0} {
@@ -281,13 +335,10 @@ if {$antennas != 0} {
 }
 
 # Fill and supplies
-filler_placement -prefix ECO1_FILLER_ $::env(FILL_CELLS)
+filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-set fill_file [open $results/eco1_fill_removed.txt w]
-puts $fill_file [join [lsort $fill_removed] \n]
-close $fill_file
 write_db $results/6_1_fill.odb
 puts "ECO1 time [expr {[clock seconds] - $start}] s"
 puts "ECO1 done"

@@ -183,3 +183,13 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 0 (router); DRC and LVS pass
      - 18,302.0; hold buffers 556.7 (7,636 cells)
      - R15: the clock trim on the routed layout, release 1.3
+   * - R16
+     - d3e0a0a and later (ECO 1 patches on release 1.3's RTL); layout R15's final database
+     - ECO 1: netlist change and placement of the new cells, incremental routing trials (not converged)
+     - 91 cells added, 70 removed (netlist); no final database
+     - not run
+     - not run
+     - not run (incremental global routing of 217 nets)
+     - 943 after the first pass, 350 after the second, then DRT-1231 (trial 4)
+     - not run
+     - R16: ECO 1 on release 1.3's layout (not converged)

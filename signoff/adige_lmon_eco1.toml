@@ -120,31 +120,8 @@ reason = "the core reset is asserted asynchronously and released through lmon_re
 
 # Mutants
 # The release level draws its mutants over every module. This level draws them in the module that ECO 1
-# changes, so every other module is simulated as written.
-[[mutants.keep]]
-module = "lmon_ahb"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_align_64b66b"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_align_8b10b"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_cdc_handshake"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_cdc_toggle"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_clock_gate"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
+# changes, so every other module that the top instances is simulated as written, with the modules
+# below it.
 [[mutants.keep]]
 module = "lmon_clock_mux"
 reason = "unchanged by ECO 1, and mutated at the release level"
@@ -158,43 +135,11 @@ module = "lmon_control"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_core_regs"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_crc"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_crc_data"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_crc_link"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_crc_shift"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
 module = "lmon_credit"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_decode_8b10b"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
 module = "lmon_deskew"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_deskew_lane"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_event_merge"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
@@ -218,10 +163,6 @@ module = "lmon_ram_32x46"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
-module = "lmon_reset_delay"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
 module = "lmon_reset_stretch"
 reason = "unchanged by ECO 1, and mutated at the release level"
 
@@ -231,12 +172,4 @@ reason = "unchanged by ECO 1, and mutated at the release level"
 
 [[mutants.keep]]
 module = "lmon_snapshot_ctl"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_sync"
-reason = "unchanged by ECO 1, and mutated at the release level"
-
-[[mutants.keep]]
-module = "lmon_timebase"
 reason = "unchanged by ECO 1, and mutated at the release level"

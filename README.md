@@ -17,11 +17,16 @@ pass-through brown, AHB, registers and crossings cyan, clock and repair buffers 
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
 threshold voltage with its wires.
 
-The design is signed off. Release 1.3's sign-off run (R15), one `make signoff` from an empty build
-folder with the locked limits beside the clone, ends
-`SIGNOFF PASS adige_lmon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`.
-All six steps of `make signoff` pass (`signoff: 0 of 6 steps failed`): sign-off, scan, xprop, the
-target script with every scheduled offset within plan at SS and FF, the views and their check.
+Release 1.3 is signed off. Its sign-off run (R15), one `make signoff` from an empty build folder with
+the locked limits beside the clone, ends
+`SIGNOFF PASS adige_lmon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
+and all six steps of that release's `make signoff` passed: sign-off, scan, xprop, the target script
+with every scheduled offset within plan at SS and FF, the views and their check.
+
+ECO 1 (bank 13's live read answered within a bounded wait under any traffic) is not signed off. Its
+RTL change, specification, storm run and netlist change are done and checked, but the incremental
+routing of the changed nets on release 1.3's layout did not converge (run record "R16: ECO 1 on
+release 1.3's layout (not converged)"). Release 1.4 has not been made.
 
 ## Targets and results
 
@@ -63,11 +68,12 @@ OCV, at SS unless named.
 | tb/ | the self-checking top-level testbench (twelve runs) |
 | model/ | the Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected counts, rebuilt by `make cases` |
-| tests/scan/, tests/xprop/, tests/views/ | the scan chain check, shift simulation and their self-test, the four-state reset simulation, and the views check |
+| tests/scan/, tests/xprop/, tests/views/, tests/eco/ | the scan chain check, shift simulation and their self-test, the four-state reset simulation, the views check, and the netlist patcher's self-test (its cases in tests/cases/eco/) |
 | doc/ | the plan, the interface specification, integration notes and the review table |
 | constraints/ | SDC for the functional and the scan-shift mode |
 | flow/ | the Tcl flow over the installed ORFS asap7 platform, with the scan, clock-tree and target scripts |
-| signoff/ | the sign-off configuration, the locked limits and the pending list |
+| signoff/ | the sign-off configurations of both levels, the locked limits and the pending list |
+| eco/ | ECO 1's RTL and testbench patches |
 | runs/ | the run table, run records, the sign-off record and the layout pictures |
 
 ## Tools
@@ -89,7 +95,7 @@ with its standard library.
 | `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
 | `make eco`, `final` | the ECO on the trimmed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
 | `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
-| `make signoff` | the flow to GDS, the whole `signoff run` in both modes at SS, TT and FF, then `make scan`, `xprop` and `targets` on its parasitics, and `make views` and `views-check` |
+| `make signoff` | both levels: the flow to GDS and the whole `signoff run` of release 1.3, then ECO 1 and its `signoff run`, then scan, xprop, targets, paths, views and views-check on the ECO database (9 steps); `SIGNOFF_FLAGS=--record` writes each level's figures to runs/signoff.csv |
 | `make scan`, `scan-selftest` | the chain check and the shift simulation on the final database and netlist, and both on a copy with a broken chain |
 | `make xprop` | the four-state reset simulation in Icarus on the final netlist |
 | `make targets` | hold-buffer area, SLVT share, and clk_core insertion, skew and offsets at SS and FF, with the clock pin furthest from plan in each result group |
@@ -97,8 +103,14 @@ with its standard library.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make views`, `views-check` | hand-off views (GDS, netlist with black-box register files, SPEF and Liberty at SS and FF, SDC of both modes, abstract LEF, skew schedule) into build/views, and their check at a small top |
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
+| `make eco1-src`, `eco1-bench` | ECO 1's patches (eco/rtl.patch, eco/tb.patch) on a copy of the sources in build/eco1/src, and the level `adige_lmon_eco1`'s bench on it |
+| `make eco-selftest` | the netlist patcher (flow/eco_netlist.py) on small cases, with bad ones that must fail |
+| `make eco1-synth`, `eco1` | synthesis of the patched RTL, then the ECO stage on release 1.3's final database into build/eco1/flow: netlist change, placement of the new cells with every other cell locked, incremental routing, timing on the routing's extraction, final report and GDS |
+| `make eco1-signoff`, `eco1-checks` | the whole `signoff run` at the level `adige_lmon_eco1`, and scan, xprop, targets, paths, views and views-check on the ECO database |
 
-`.ci/run` runs `make ci` (6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
+`.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
+the ECO level's bench and the netlist patcher's self-test, and beside them the flow to global placement,
+the floorplan check and `signoff run --early` (8 steps; earlier commits had 6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
 19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, 16.7 minutes at d68bf58 on this machine with R14's
 synthesis and placement running beside it, 20.8 minutes at b02f0c1 with the machine to itself, and 19.6 minutes at b6e56ef with R15's global routing beside it; the later commits change flow stages after routing, documents and run records, which `make ci` does not run).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
@@ -141,6 +153,34 @@ Closed in R12 and held in R13 to R15: the parser's line rules (review rows L1 to
 comparison on the final layout, hold at every corner in both modes, scan chains, four-state reset, IR
 drop, DRC and LVS, the integration notes and the measured skew schedule.
 
+ECO 1, closed (R16):
+- Bank 13 grants a read at once unless old entries drain (eco/rtl.patch, `READ_FIRST` on `error_bank`
+  only, no register added). The interface document derives a bound of 12 wait states under any traffic
+  and what a live read returns (Adige-LMON interface, section Wait states).
+- The storm phase of `test=ahb` fails on release 1.3's RTL (2,333 wait states) and passes on the
+  patched RTL (7 live, 9 snapshot), with every count against the model.
+- The review of the change's plan gave findings E1 to E23 in the review table.
+- flow/eco_netlist.py takes the change into the released netlist at the grant net: 91 cells added and
+  70 removed, every one of the 904 sinks behind the change proven equal to the new synthesis.
+- Why the earlier ECO routed the whole block: the routed database keeps every net's guides, and the
+  router routes every net that has guides. The stage clears them.
+
+ECO 1, open:
+- The incremental routing does not converge yet. With guides cleared, the router's first pass still
+  takes every routed net into its workers and ran past the machine's memory. Hiding the routed nets
+  outside a window around the change held it at 28 GB and took the violations from 943 to 350 in two
+  passes, and then the router stopped on a pin without an access point (DRT-1231). So the ECO level
+  has no database, and its sign-off and the own checks on it have not run. signoff/pending lists the
+  level's checks with this cause.
+- The level's mutants in `lmon_cnt_bank` give 24 of 30 and 13 of 20 (bars 26 and 14). The survivors
+  need queue depths that legal traffic does not reach, or change nothing at the ports.
+- A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
+  lose an update, as in release 1.3 (review E11). Banks 0 and 4 to 7 can get one update per cycle for a
+  long time, and then their reads can wait as bank 13's did (E19).
+- In a diagnostic flood with a flow-control packet after every data packet, the RTL counted VL 3's FCCL
+  errors as 66 where the model gave 1,346. The cause was not found, and that traffic is not in the bench.
+- Release 1.4: one `make signoff` at its commit with `SIGNOFF_FLAGS=--record` (review H2 and H4).
+
 Open:
 - The integration notes' tables (clock arrivals, power, scan chains, model against block) still give
   R14's figures and name R14; R15's views were built and pass their check, but the tables were not yet
@@ -148,15 +188,16 @@ Open:
 - Three result groups sit 9.6 to 13.2 ps early of +60 at SS (flow bank 1, lane bank 0's code group,
   the error bank): moving them later takes FF hold at their inputs below the 15 ps margin, so the trim
   refused it.
-- runs/signoff.csv still holds R12's figures; R15's lie within 2% of them (record check passed).
+- runs/signoff.csv holds R15's figures, from `signoff run --record` on R15's database after its
+  verdict; no release run has written it yet.
 - The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
   session ran whole-block passes and still had 1,042 violations after the second. It is outside the
   main chain.
 - One control mutant survives: a lost reset on lane 3's canonical-word valid lets the lane deliver one
   word in the first cycle of a core reset, which the deskew, itself in reset, drops, so no port or
   register shows it.
-- A live read of bank 13 waits for as long as a storm of CRC and credit errors lasts, because the queue
-  never falls to one entry. The wait bound of the interface document holds for legal traffic.
+- In release 1.3, a live read of bank 13 waits for as long as a storm of CRC and credit errors lasts,
+  because the queue never falls to one entry. ECO 1 fixes it in the RTL, and is not yet on a layout.
 - The epoch cut check sees a cut that differs between a bank's stages, not one moved alike in every
   stage, which looks at the ports like a snapshot taken a cycle later.
 - Raw packets shorter than 26 bytes count as framing errors, and 64b/66b control bytes are recognised
