@@ -129,14 +129,24 @@ first pass, 23 GB at 20%).
        ``g_lane_bank[1].code_bank.entry_inc[0][13]$_SDFFE_PP0P_/SE`` after 35 min, and the retry could
        not read the pin from the error
    * - 5
-     - as 4, with the retry reading the pin from the log and routing that net again
-     - running when this session ended its work
-     - not known
+     - as 4, with the retry reading the pin from the log, showing that net to the router again and
+       routing it after an incremental global route
+     - the same as trial 4 (943, then 350 violations)
+     - the third pass stopped with DRT-1231 on three scan pins
+       (``g_lane[1].lane.code_merge.total[15]$_SDFF_PP0_/SE``,
+       ``snapshot_ctl.snap_count[15]$_SDFFE_PP0P_/SI`` and the pin of trial 4), and the retry's
+       incremental global route crashed (signal 11 in the router's pin-access update,
+       ``updateDirtyPAData``)
 
-The window of trial 4 is wide because a few touched nets (the grant and the reconnected queue entries)
-span bank 13's logic. The cause of DRT-1231 on an untouched pin was not found. The next attempt should
-make the window from the new cells' pins, keep every net with a pin inside it visible, and read the
-router's own pin-access failures before its passes start.
+The window of trials 4 and 5 is wide because a few touched nets (the grant and the reconnected queue
+entries) span bank 13's logic. Every pin that stopped the router is a scan pin (SE or SI) of a flop
+whose scan net runs far across the die. We take it that a net hidden as special loses its pins' access
+points, and that a worker which meets such a pin stops, but this was not shown. The next attempt should
+make the window from the new cells' pins, keep visible every net with a pin within a worker's reach of
+the window, scan nets included, and retry without an incremental global route.
+
+Three different attempts (guides cleared, routed wires held back in several ways, and the window) did
+not converge, so ECO 1 stays in the ECO level's pending list with this cause.
 
 What is open
 ------------

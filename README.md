@@ -169,7 +169,8 @@ ECO 1, open:
 - The incremental routing does not converge yet. With guides cleared, the router's first pass still
   takes every routed net into its workers and ran past the machine's memory. Hiding the routed nets
   outside a window around the change held it at 28 GB and took the violations from 943 to 350 in two
-  passes, and then the router stopped on a pin without an access point (DRT-1231). So the ECO level
+  passes, and then the router stopped on scan pins without an access point (DRT-1231), and the retry's
+  incremental global route crashed. So the ECO level
   has no database, and its sign-off and the own checks on it have not run. signoff/pending lists the
   level's checks with this cause.
 - The level's mutants in `lmon_cnt_bank` give 24 of 30 and 13 of 20 (bars 26 and 14). The survivors
