@@ -112,7 +112,7 @@ with its standard library.
 the ECO level's bench and the netlist patcher's self-test, and beside them the flow to global placement,
 the floorplan check and `signoff run --early` (8 steps; earlier commits had 6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
 19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, 16.7 minutes at d68bf58 on this machine with R14's
-synthesis and placement running beside it, 20.8 minutes at b02f0c1 with the machine to itself, and 19.6 minutes at b6e56ef with R15's global routing beside it; the later commits change flow stages after routing, documents and run records, which `make ci` does not run).
+synthesis and placement running beside it, 20.8 minutes at b02f0c1 with the machine to itself, 19.6 minutes at b6e56ef with R15's global routing beside it, and 8 steps in 19.7 minutes at 2a3898d with an ECO routing trial beside it; the later commits change flow stages after routing, documents and run records, which `make ci` does not run).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
