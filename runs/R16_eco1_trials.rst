@@ -137,16 +137,22 @@ first pass, 23 GB at 20%).
        ``snapshot_ctl.snap_count[15]$_SDFFE_PP0P_/SI`` and the pin of trial 4), and the retry's
        incremental global route crashed (signal 11 in the router's pin-access update,
        ``updateDirtyPAData``)
+   * - 6
+     - as 5, with 15 um more around the window kept visible (72,761 nets hidden)
+     - 1,080 violations after the first pass
+     - DRT-1231 on the same two pins (``snap_count[15]`` SI and ``entry_inc[0][13]`` SE) in the second
+       pass, and the same crash in the retry
 
 The window of trials 4 and 5 is wide because a few touched nets (the grant and the reconnected queue
 entries) span bank 13's logic. Every pin that stopped the router is a scan pin (SE or SI) of a flop
-whose scan net runs far across the die. We take it that a net hidden as special loses its pins' access
-points, and that a worker which meets such a pin stops, but this was not shown. The next attempt should
-make the window from the new cells' pins, keep visible every net with a pin within a worker's reach of
-the window, scan nets included, and retry without an incremental global route.
+whose scan net runs far across the die. Trial 6 kept 15 um more visible and met the same pins, so the
+hiding distance is not the cause. The router's own pin access in the ECO session finds no access point
+for those pins, where the full routing of R15 did. The next attempt should keep the access points that
+R15's routing stored in the database (``detailed_route -no_pin_access``), and retry without an
+incremental global route.
 
-Three different attempts (guides cleared, routed wires held back in several ways, and the window) did
-not converge, so ECO 1 stays in the ECO level's pending list with this cause.
+Three different attempts (guides cleared, routed wires held back in several ways, and the window in
+trials 4 to 6) did not converge, so ECO 1 stays in the ECO level's pending list with this cause.
 
 What is open
 ------------

@@ -190,6 +190,6 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - not run
      - not run
      - not run (incremental global routing of 217 nets)
-     - 943 after the first pass, 350 after the second, then DRT-1231 on scan pins (trials 4 and 5)
+     - 943 after the first pass, 350 after the second, then DRT-1231 on scan pins (trials 4 to 6)
      - not run
      - R16: ECO 1 on release 1.3's layout (not converged)
