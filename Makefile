@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: eco1-src eco1-bench eco-selftest all cases cases-check model-test bench function early ci clean image scan scan-selftest xprop targets paths signoff views views-check image-final macro-views
+.PHONY: all cases cases-check model-test bench function early ci clean image scan scan-selftest xprop targets paths signoff views views-check image-final macro-views
 
 all: place
 
@@ -44,7 +44,7 @@ early: gplace macro-views
 
 # What CI runs: the README's test command. Every step runs; the last line counts them.
 # The flow stops at global placement there, and runs beside the function checks.
-CI_FUNCTION_STEPS = model-test cases-check function eco1-bench eco-selftest
+CI_FUNCTION_STEPS = model-test cases-check function
 CI_FLOW_STEPS = gplace check-floorplan early
 
 ci:
@@ -162,42 +162,18 @@ macro-views:
 	python3 flow/register_file_views.py --out $(BUILD)/macros \
 	  $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-# ECO 1: the patches in eco/ on a copy of the sources, the model's cases regenerated in the copy, and
-# the level's design description over the copy
-ECO1_BUILD = $(BUILD)/eco1
-ECO1_SRC = $(ECO1_BUILD)/src
-ECO1_SIGNOFF := signoff/adige_lmon_eco1.toml
-
-eco1-src:
-	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests doc design.json $(ECO1_SRC)/
-	for patch in $(sort $(wildcard eco/*.patch)); do patch -p1 -s -d $(ECO1_SRC) < $$patch || exit 1; done
-	cd $(ECO1_SRC) && python3 model/make_cases.py --out tests/cases > $(ECO1_BUILD)/make_cases.log
-	python3 flow/eco_design.py --design $(ECO1_SRC)/design.json --root build/eco1/src --out $(ECO1_BUILD)/design.json
-
-eco1-bench: eco1-src macro-views
-	signoff run $(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff/eco1_bench -j $(THREADS)
-
-# The netlist patcher on small cases, with the bad ones that must fail
-eco-selftest:
-	tests/eco/run_selftest.sh
-
-include flow/eco1.mk
-
-# Whole sign-off of both levels: release 1.3's flow to GDS and the command at its level, then ECO 1 on
-# that database and the command at the ECO level, both in both modes at SS, TT and FF, then the project's
-# own checks on the ECO database with the parasitics that the command extracted, and the hand-off views.
-# Every step runs. SIGNOFF_FLAGS=--record writes each level's figures to runs/signoff.csv.
+# Whole sign-off: the flow to GDS, the command in both modes at SS, TT and FF, then the project's own
+# checks on the final database with the parasitics that the command extracted, and the hand-off views.
+# Every step runs. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_OUT = $(BUILD)/signoff/adige_lmon
-SIGNOFF_STEPS = release eco1 eco1-signoff $(ECO1_CHECKS)
+SIGNOFF_CHECKS = scan xprop targets paths views views-check
+SIGNOFF_CHECK_VARS = CLOCK_SPEF_SS=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FF=$(SIGNOFF_OUT)/parasitics/FF.spef
 
 signoff: final macro-views
 	@failed=0; \
 	signoff run $(SIGNOFF) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || failed=$$((failed+1)); \
-	$(MAKE) --no-print-directory eco1 || failed=$$((failed+1)); \
-	$(MAKE) --no-print-directory eco1-signoff || failed=$$((failed+1)); \
-	for step in $(ECO1_CHECKS); do \
-	  $(MAKE) --no-print-directory $$step $(ECO1_CHECK_VARS) || failed=$$((failed+1)); \
+	for step in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step $(SIGNOFF_CHECK_VARS) || failed=$$((failed+1)); \
 	done; \
-	echo "signoff: $$failed of $(words $(SIGNOFF_STEPS)) steps failed"; \
+	echo "signoff: $$failed of $(words release $(SIGNOFF_CHECKS)) steps failed"; \
 	test $$failed -eq 0

@@ -8,6 +8,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from lmon import cases  # noqa: E402
+from lmon import counters as cnt  # noqa: E402
 from lmon import monitor  # noqa: E402
 
 NAMES = {
@@ -47,6 +48,22 @@ def write(path, lines):
             handle.write(line + "\n")
 
 
+def cut_lines(trace, length, step):
+    """Bank 13's counts of the updates seen before every step-th stimulus line, 64 counters a row."""
+    rows = (length + step - 1) // step + 1
+    counts = [[0] * cnt.bank_size(cnt.ERROR_BANK) for _ in range(rows)]
+    for line, bank, index, increment in trace:
+        if bank == cnt.ERROR_BANK and line // step + 1 < rows:
+            counts[line // step + 1][index] += increment
+    total = [0] * cnt.bank_size(cnt.ERROR_BANK)
+    for row in counts:
+        for index, increment in enumerate(row):
+            total[index] += increment
+            if total[index] >> 32:
+                raise ValueError("bank 13 index %d passes 32 bits" % index)
+            yield "%08X" % total[index]
+
+
 def main():
     arguments = argparse.ArgumentParser(description=__doc__)
     arguments.add_argument("--out", default="tests/cases")
@@ -57,7 +74,7 @@ def main():
     failed = False
     for name in options.cases or cases.CASES:
         stimulus, details = cases.CASES[name]()
-        result = monitor.run(stimulus)
+        result = monitor.run(stimulus, trace="cut" in details)
         base = os.path.join(options.out, name)
         write(base + ".stim.hex", stimulus.hex_lines())
         write(base + ".expect.hex", result.counters.lines())
@@ -65,6 +82,11 @@ def main():
         write(base + ".peercount.hex", ["%08X" % len(result.reports)])
         if "switch" in details:
             write(base + ".switch.hex", ["%08X" % details["switch"]])
+        if "storm" in details:
+            window = details["storm"] + (details["cut"],) + details["bursts"] + details.get("runs", ())
+            write(base + ".window.hex", ["%08X" % value for value in window])
+            # one row more than the stimulus, for the all-zero line that ends the file
+            write(base + ".cut.hex", cut_lines(result.trace, len(stimulus) + 1, details["cut"]))
         after = None
         if "after" in details:
             after = monitor.run(stimulus.slice(details["after"]))

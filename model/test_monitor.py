@@ -13,6 +13,8 @@ from lmon import packets as pk
 from lmon import parser
 from lmon import transmit as tx
 
+import make_cases
+
 
 def encode_bytes(items, rd=-1):
     symbols = []
@@ -604,6 +606,43 @@ class CaseTest(unittest.TestCase):
         self.assertGreaterEqual(ends.count(2), 60)
         self.assertEqual(max(ends), 2)
         self.assertEqual(values.get(*cnt.FRAMING_ERROR), 0)
+
+
+class StormTest(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.stimulus, cls.details = cases.storm()
+        cls.result = monitor.run(cls.stimulus, trace=True)
+
+    def test_trace_adds_up(self):
+        totals = {}
+        for _, bank, index, increment in self.result.trace:
+            totals[(bank, index)] = totals.get((bank, index), 0) + increment
+        self.assertEqual(self.result.hazards, [])
+        self.assertEqual({key: value for key, value in totals.items() if value}, self.result.counters.nonzero())
+
+    def test_errors_in_every_cycle(self):
+        first, end = self.details["storm"]
+        lines = {(line, index % 4) for line, bank, index, _ in self.result.trace if bank == cnt.ERROR_BANK}
+        for line in range(first, end):
+            self.assertIn((line, cnt.FCCL), lines)
+        crc = sum(1 for line, bank, index, _ in self.result.trace
+                  if bank == cnt.ERROR_BANK and index % 4 in (cnt.VCRC, cnt.ICRC) and first <= line < end)
+        self.assertGreater(crc, (end - first) * 2 // 5)
+
+    def test_fourteen_counters_at_most(self):
+        moved = [index for (bank, index) in self.result.counters.nonzero() if bank == cnt.ERROR_BANK]
+        self.assertLessEqual(len(moved), 14)
+
+    def test_cut_ends_with_the_totals(self):
+        step = self.details["cut"]
+        rows = list(make_cases.cut_lines(self.result.trace, len(self.stimulus) + 1, step))
+        self.assertEqual(len(rows) % 64, 0)
+        last = [int(value, 16) for value in rows[-64:]]
+        self.assertEqual(last, [self.result.counters.get(cnt.ERROR_BANK, index) for index in range(64)])
+        for row in range(64, len(rows), 64):
+            for index in range(64):
+                self.assertLessEqual(int(rows[row - 64 + index], 16), int(rows[row + index], 16))
 
 
 class StimulusFileTest(unittest.TestCase):

@@ -556,7 +556,9 @@ module adige_lmon #(
   // Per-VL error bank (13)
   // Both data-packet ends of a word can carry a CRC error while the credit unit reports an error every
   // cycle, so the queue must hold every counter that the two inputs reach: VCRC and ICRC for each
-  // tracked VL, the catch-all and VL15, FCTBS and FCCL for each tracked VL, and the read room.
+  // tracked VL, the catch-all and VL15, FCTBS and FCCL for each tracked VL, and the head. Such a queue
+  // needs no read room for its new entries, so a read is granted at once unless old entries are
+  // draining (READ_FIRST), also while errors arrive faster than the engine issues them.
   localparam int ERROR_QUEUE_DEPTH = 2 * (DATA_VLS + 2) + 2 * DATA_VLS + 1;
 
   logic [1:0]       error_in_valid;
@@ -587,11 +589,12 @@ module adige_lmon #(
   );
 
   lmon_cnt_bank #(
-    .COUNTERS(64),
-    .WIDTH   (64),
-    .INPUTS  (2),
-    .INCW    (16),
-    .DEPTH   (ERROR_QUEUE_DEPTH)
+    .COUNTERS  (64),
+    .WIDTH     (64),
+    .INPUTS    (2),
+    .INCW      (16),
+    .DEPTH     (ERROR_QUEUE_DEPTH),
+    .READ_FIRST(1'b1)
   ) error_bank (
     .clk             (core_clk),
     .rst             (core_rst[11]),

@@ -125,8 +125,10 @@ module lmon_align_8b10b (
   logic [3:0]      symbol_control;
   logic [3:0]      symbol_legal_negative;
   logic [3:0]      symbol_legal_positive;
-  logic [3:0]      symbol_ones_high;
-  logic [3:0]      symbol_ones_low;
+  logic [3:0]      symbol_six_positive;
+  logic [3:0]      symbol_six_negative;
+  logic [3:0]      symbol_four_positive;
+  logic [3:0]      symbol_four_negative;
 
   for (genvar symbol_index = 0; symbol_index < 4; symbol_index++) begin : decoders
     lmon_decode_8b10b decoder (
@@ -135,8 +137,10 @@ module lmon_align_8b10b (
       .control       (symbol_control[symbol_index]),
       .legal_negative(symbol_legal_negative[symbol_index]),
       .legal_positive(symbol_legal_positive[symbol_index]),
-      .ones_high     (symbol_ones_high[symbol_index]),
-      .ones_low      (symbol_ones_low[symbol_index])
+      .six_positive_end (symbol_six_positive[symbol_index]),
+      .six_negative_end (symbol_six_negative[symbol_index]),
+      .four_positive_end(symbol_four_positive[symbol_index]),
+      .four_negative_end(symbol_four_negative[symbol_index])
     );
   end
 
@@ -150,8 +154,10 @@ module lmon_align_8b10b (
   logic [3:0]      decode_control;
   logic [3:0]      decode_legal_negative;
   logic [3:0]      decode_legal_positive;
-  logic [3:0]      decode_ones_high;
-  logic [3:0]      decode_ones_low;
+  logic [3:0]      decode_six_positive;
+  logic [3:0]      decode_six_negative;
+  logic [3:0]      decode_four_positive;
+  logic [3:0]      decode_four_negative;
   logic [9:0]      decode_comma_at;
   logic [9:1]      decode_comma_above;
   logic [9:0]      decode_comma_lowest;
@@ -170,8 +176,10 @@ module lmon_align_8b10b (
     decode_control <= symbol_control;
     decode_legal_negative <= symbol_legal_negative;
     decode_legal_positive <= symbol_legal_positive;
-    decode_ones_high <= symbol_ones_high;
-    decode_ones_low <= symbol_ones_low;
+    decode_six_positive <= symbol_six_positive;
+    decode_six_negative <= symbol_six_negative;
+    decode_four_positive <= symbol_four_positive;
+    decode_four_negative <= symbol_four_negative;
     decode_comma_at <= group_commas;
     decode_comma_above <= comma_lowest[9:1];
     decode_offset <= group_offset;
@@ -191,8 +199,9 @@ module lmon_align_8b10b (
   logic [9:0] last_lock;
   logic       last_lock_valid;
 
-  // Running disparity across the group. After lock the disparity is unknown until the first symbol that is
-  // legal for one entry disparity only or has unequal ones and zeros; symbols before it are not checked.
+  // Running disparity across the group, by sub-block. After lock the disparity is unknown until the first
+  // symbol that fixes it: one that is legal for one entry disparity only, or whose sub-blocks set the
+  // disparity whatever it was at entry. Symbols before it are not checked.
   logic [4:0] running;
   logic [4:0] known;
   logic [3:0] code_error;
@@ -204,16 +213,20 @@ module lmon_align_8b10b (
   for (genvar symbol_index = 0; symbol_index < 4; symbol_index++) begin : disparity_chain
     logic legal_here;
     logic fixes;
-    logic settled;
+    logic entry;
+    logic middle;
 
     assign code_error[symbol_index] = !decode_legal_negative[symbol_index] && !decode_legal_positive[symbol_index];
     assign legal_here = running[symbol_index] ? decode_legal_positive[symbol_index] : decode_legal_negative[symbol_index];
     assign disparity_error[symbol_index] = known[symbol_index] && !code_error[symbol_index] && !legal_here;
-    assign fixes = decode_ones_high[symbol_index] || decode_ones_low[symbol_index] || (decode_legal_negative[symbol_index] != decode_legal_positive[symbol_index]);
+    assign fixes = decode_six_positive[symbol_index] || decode_six_negative[symbol_index] ||
+                   decode_four_positive[symbol_index] || decode_four_negative[symbol_index] ||
+                   (decode_legal_negative[symbol_index] != decode_legal_positive[symbol_index]);
     assign known[symbol_index + 1] = known[symbol_index] || fixes;
 
-    assign settled = known[symbol_index] ? running[symbol_index] : (!decode_legal_negative[symbol_index] && decode_legal_positive[symbol_index]);
-    assign running[symbol_index + 1] = decode_ones_high[symbol_index] || (!decode_ones_low[symbol_index] && settled);
+    assign entry = known[symbol_index] ? running[symbol_index] : (!decode_legal_negative[symbol_index] && decode_legal_positive[symbol_index]);
+    assign middle = decode_six_positive[symbol_index] || (!decode_six_negative[symbol_index] && entry);
+    assign running[symbol_index + 1] = decode_four_positive[symbol_index] || (!decode_four_negative[symbol_index] && middle);
   end
 
   // Lock decisions for this group

@@ -10,7 +10,10 @@ module lmon_cnt_bank #(
   parameter int WIDTH    = 46,
   parameter int INPUTS   = 2,
   parameter int INCW     = 16,
-  parameter int DEPTH    = 4 * INPUTS - 2 + ((COUNTERS > 16) ? 4 : 0)
+  parameter int DEPTH    = 4 * INPUTS - 2 + ((COUNTERS > 16) ? 4 : 0),
+  // A bank whose queue holds an entry for every counter that its inputs can reach sets READ_FIRST, and
+  // its reads then take the SRAM port however many new entries are queued (bank 13)
+  parameter bit READ_FIRST = 1'b0
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
@@ -91,12 +94,18 @@ module lmon_cnt_bank #(
 
   // Read slot arbitration. A read takes the SRAM port only while at most READ_ROOM entries are
   // queued, and a snapshot read also waits until no old entry is left in front of the engine.
+  // With READ_FIRST the queue's fill holds a read back only while old entries drain: a granted read
+  // keeps the head for one cycle, and since every counter that can move holds one new entry behind the
+  // head at most, an arrival finds an entry to merge into or a free one. After a snapshot the old
+  // entries take no merges, so they drain first.
   logic old_queued;
+  logic read_room;
   logic read_grant;
   logic pop;
 
   assign old_queued = |(entry_valid & entry_old) | (|combined_valid_q & combined_old) | (|in_valid_q & in_old);
-  assign read_grant = rd_req & ~read_busy_q & ~entry_valid[READ_ROOM] & (~rd_copy | ~old_queued);
+  assign read_room  = ~entry_valid[READ_ROOM] | (READ_FIRST & ~old_queued);
+  assign read_grant = rd_req & ~read_busy_q & read_room & (~rd_copy | ~old_queued);
   assign pop        = entry_valid[0] & ~read_grant;
 
   // Merge the waiting updates into the entries matched in the cycle before

@@ -393,7 +393,7 @@ module lmon_credit #(
         end
       end
       if (any_busy) begin
-        after_last_q <= ~(or_below(pick) | pick);
+        after_last_q <= or_below(pick);
       end
       credit_error_upd_valid <= any_busy;
     end

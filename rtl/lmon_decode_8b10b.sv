@@ -6,8 +6,10 @@ module lmon_decode_8b10b (
   output logic       control,
   output logic       legal_negative,
   output logic       legal_positive,
-  output logic       ones_high,
-  output logic       ones_low
+  output logic       six_positive_end,
+  output logic       six_negative_end,
+  output logic       four_positive_end,
+  output logic       four_negative_end
 );
 
   // Wire order: symbol[0] is a, symbol[9] is j
@@ -159,17 +161,26 @@ module lmon_decode_8b10b (
   assign data = {y, x};
   assign control = k28 || (k_x7 && alternate);
 
-  // Ones count against five
-  logic [3:0] ones;
+  // Running disparity by sub-block from the received bits (IEEE 802.3 clause 36.2.4.4): a sub-block ends
+  // positive with more ones than zeros or as 000111 (0011), negative with more zeros or as 111000 (1100),
+  // and otherwise keeps the disparity it started with
+  logic [2:0] six_ones;
+  logic [2:0] four_ones;
 
   always_comb begin
-    ones = '0;
-    for (int bit_index = 0; bit_index < 10; bit_index++) begin
-      ones = ones + 4'(symbol[bit_index]);
+    six_ones = '0;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      six_ones = six_ones + 3'(abcdei[bit_index]);
+    end
+    four_ones = '0;
+    for (int bit_index = 0; bit_index < 4; bit_index++) begin
+      four_ones = four_ones + 3'(fghj[bit_index]);
     end
   end
 
-  assign ones_high = ones > 4'd5;
-  assign ones_low = ones < 4'd5;
+  assign six_positive_end = (six_ones > 3'd3) || (abcdei == 6'b000111);
+  assign six_negative_end = (six_ones < 3'd3) || (abcdei == 6'b111000);
+  assign four_positive_end = (four_ones > 3'd2) || (fghj == 4'b0011);
+  assign four_negative_end = (four_ones < 3'd2) || (fghj == 4'b1100);
 
 endmodule

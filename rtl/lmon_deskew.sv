@@ -1,8 +1,9 @@
 // Lane deskew. Every lane writes its canonical words into its own FIFO and records its latest SKIP or TS
-// start; when all four lanes hold a start within their last ten words, each read pointer is set at its
-// lane's COM (word and byte) and the four FIFOs are read in lock step, one word per lane per cycle, two reads
-// making one 256-bit word. Ordered sets must then start at the same byte on every lane, or alignment is
-// dropped. This unit also times the hold after an encoding change for the lanes, itself and the parser.
+// start (the first of a run of identical sets); when all four lanes hold a start within their last fourteen
+// words, each read pointer is set at its lane's COM (word and byte) and the four FIFOs are read in lock
+// step, one word per lane per cycle, two reads making one 256-bit word. Ordered sets must then start at the
+// same byte on every lane, or alignment is dropped. This unit also times the hold after an encoding change
+// for the lanes, itself and the parser.
 module lmon_deskew (
   input  logic             clk,
   input  logic             rst,
@@ -38,15 +39,21 @@ module lmon_deskew (
   output logic [15:0]      port_upd_inc
 );
 
-  // Encoding change hold, 16 cycles from the edge that takes the new encoding
+  // Encoding change hold, 16 cycles from the edge that takes the new encoding. The configuration taken in
+  // reset is no change, so follow it there and in the first cycle after reset, since the core takes its
+  // first CONFIG at the edge that ends this unit's reset.
   logic       encoding_change;
   logic [3:0] hold_left;
-
-  assign encoding_change = encoding != encoding_select;
+  logic       reset_before;
 
   always_ff @(posedge clk) begin
-    // The configuration taken in reset is no change, so follow it there
-    if (rst) begin
+    reset_before <= rst;
+  end
+
+  assign encoding_change = !reset_before && (encoding != encoding_select);
+
+  always_ff @(posedge clk) begin
+    if (rst || reset_before) begin
       encoding_select <= encoding;
       encoding_hold <= 1'b0;
       hold_left <= '0;
@@ -180,7 +187,7 @@ module lmon_deskew (
       assign shifted_data[lane][position] = pair_data[8*source +: 8];
       assign shifted_ctrl[lane][position] = pair_ctrl[source];
       assign shifted_err[lane][position] = pair_err[source];
-      assign shifted_comma[lane][position] = pair_ctrl[source] && (pair_data[8*source +: 8] == 8'hBC);
+      assign shifted_comma[lane][position] = pair_ctrl[source] && !pair_err[source] && (pair_data[8*source +: 8] == 8'hBC);
     end
   end
 

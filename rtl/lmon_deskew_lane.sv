@@ -1,6 +1,7 @@
 // Write side of one deskew lane: the lane's FIFO, ordered-set classification and the most recent ordered-set
 // start that alignment can use. An ordered set is classified when the word after its COM has arrived, so the
-// three bytes after the COM are always at hand.
+// three bytes after the COM are always at hand. A SKIP, TS1 or TS2 is a start unless it directly follows an
+// ordered set of its own kind on this lane, so that in a run of identical sets only the first is a start.
 module lmon_deskew_lane #(
   parameter logic [7:0] LANE = 8'd0
 ) (
@@ -92,6 +93,7 @@ module lmon_deskew_lane #(
   // Classify every COM of the previous word
   logic [7:0][7:0] byte_value;
   logic [7:0]      byte_control;
+  logic [3:0]      byte_error;
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
@@ -99,6 +101,7 @@ module lmon_deskew_lane #(
       byte_value[position + 4] = word[8*position +: 8];
       byte_control[position] = previous[32 + position];
       byte_control[position + 4] = word[32 + position];
+      byte_error[position] = previous[36 + position];
     end
   end
 
@@ -124,7 +127,7 @@ module lmon_deskew_lane #(
       lane_number = !byte_control[position + 1] && (byte_value[position + 1] == LANE);
       body_one = !byte_control[position + 2] && !byte_control[position + 3] && (byte_value[position + 2] == 8'h4A) && (byte_value[position + 3] == 8'h4A);
       body_two = !byte_control[position + 2] && !byte_control[position + 3] && (byte_value[position + 2] == 8'h45) && (byte_value[position + 3] == 8'h45);
-      comma[position] = classify && byte_control[position] && (byte_value[position] == 8'hBC);
+      comma[position] = classify && byte_control[position] && !byte_error[position] && (byte_value[position] == 8'hBC);
       skip[position] = comma[position] && skips;
       training_one[position] = comma[position] && lane_number && body_one;
       training_two[position] = comma[position] && lane_number && body_two;
@@ -132,17 +135,76 @@ module lmon_deskew_lane #(
     end
   end
 
-  // Most recent start of a SKIP, TS1 or TS2 in this lane. Its age counts the lane's words from the one
-  // holding the COM, and the start is usable while that word is among the newest ten.
-  logic [3:0] aligning;
+  // The last ordered set classified on this lane, of any kind, by its COM's byte position in the lane's
+  // stream. It is forgotten at this lane's lock change, like the previous word, and once six words have
+  // been written after it, since a set of its own kind directly after it would have come by then.
+  localparam logic [1:0] KIND_SKIP = 2'd0;
+  localparam logic [1:0] KIND_TS1 = 2'd1;
+  localparam logic [1:0] KIND_TS2 = 2'd2;
+  localparam logic [1:0] KIND_UNKNOWN = 2'd3;
+
+  logic       last_valid;
+  logic [2:0] last_age;
+  logic [1:0] last_kind;
+  logic [9:0] last_position;
+  logic [9:0] here_base;
+  logic [3:0] starting;
+  logic [1:0] newest_kind;
+  logic [1:0] newest_byte;
+
+  assign here_base = {write_count - 8'd1, 2'd0};
+
+  always_comb begin
+    newest_kind = KIND_UNKNOWN;
+    newest_byte = 2'd0;
+    for (int position = 0; position < 4; position++) begin
+      logic [1:0] kind;
+      logic [9:0] length;
+      logic       follows;
+      kind = skip[position] ? KIND_SKIP : training_one[position] ? KIND_TS1 : training_two[position] ? KIND_TS2 : KIND_UNKNOWN;
+      length = skip[position] ? 10'd4 : 10'd16;
+      follows = last_valid && (last_age < 3'd6) && (last_kind == kind) && ((here_base + 10'(position) - last_position) == length);
+      starting[position] = (skip[position] || training_one[position] || training_two[position]) && !follows;
+      if (comma[position]) begin
+        newest_kind = kind;
+        newest_byte = 2'(position);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || lock_change) begin
+      last_valid <= 1'b0;
+    end else if (|comma) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|comma) begin
+      last_age <= '0;
+    end else if (word_valid && last_age != 3'd7) begin
+      last_age <= last_age + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|comma) begin
+      last_kind <= newest_kind;
+      last_position <= here_base + 10'(newest_byte);
+    end
+  end
+
+  // Most recent start in this lane. Its age counts the lane's words from the one holding the COM, and the
+  // start is usable while that word is among the newest fourteen, which covers a skew of ten canonical words
+  // with the word buffer's block phase in 64b/66b.
   logic       start_valid;
   logic [3:0] start_age;
 
-  assign aligning = skip | training_one | training_two;
-  assign start_usable = start_valid && (start_age <= 4'd10);
+  assign start_usable = start_valid && (start_age <= 4'd14);
 
   always_ff @(posedge clk) begin
-    if (|aligning) begin
+    if (|starting) begin
       start_age <= 4'd2;
     end else if (word_valid && start_age != 4'd15) begin
       start_age <= start_age + 4'd1;
@@ -152,15 +214,15 @@ module lmon_deskew_lane #(
   always_ff @(posedge clk) begin
     if (rst || clear_start || lock_change) begin
       start_valid <= 1'b0;
-    end else if (|aligning) begin
+    end else if (|starting) begin
       start_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (|aligning) begin
+    if (|starting) begin
       start_index <= write_count - 8'd1;
-      start_byte <= aligning[3] ? 2'd3 : aligning[2] ? 2'd2 : aligning[1] ? 2'd1 : 2'd0;
+      start_byte <= starting[3] ? 2'd3 : starting[2] ? 2'd2 : starting[1] ? 2'd1 : 2'd0;
     end
   end
 

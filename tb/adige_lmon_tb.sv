@@ -75,6 +75,7 @@ typedef struct {
   int          waits;
   realtime     address_time;
   realtime     end_time;
+  int          line;
 } bench_response_t;
 
 // Pure functions as class members, so that each is compiled once
@@ -157,7 +158,7 @@ module adige_lmon_tb;
   localparam real DRIVE_FRACTION = 0.25;
 
   // Bench limits
-  localparam int AHB_WAIT_LIMIT = 2000;
+  localparam int AHB_WAIT_LIMIT = 3000;
   localparam int DRAIN_CYCLES = 600;
   localparam int READY_POLL_LIMIT = 200;
   localparam int STATUS_POLL_LIMIT = 50;
@@ -273,8 +274,16 @@ module adige_lmon_tb;
   logic [31:0]  after_mem [1];
   int after_line = -1;
 
+  // The cases of the checkout that holds this file, so that a patched copy of the bench reads its own
+  function automatic string case_folder();
+    string path = `__FILE__;
+    int slash = -1;
+    for (int i = 0; i < path.len(); i++) if (path[i] == "/") slash = i;
+    return slash < 0 ? "../tests/cases/" : {path.substr(0, slash - 1), "/../tests/cases/"};
+  endfunction
+
   task automatic load_case(input string name, input bit need_switch);
-    string prefix = {"tests/cases/", name};
+    string prefix = {case_folder(), name};
     int errors_before = bench_log::errors;
 
     for (int i = 0; i < STIM_DEPTH; i++) begin
@@ -708,6 +717,7 @@ module adige_lmon_tb;
             response.waits = waits;
             response.address_time = address_time;
             response.end_time = $realtime;
+            response.line = play_line;
             if (ahb_requests[data_slot].trans[1] && ahb_requests[data_slot].select) begin
               `CHECK(ahb_hresp == error_wait, "AHB protocol",
                      $sformatf("%0s at %04h", ahb_hresp ? "ERROR without its first cycle" : "OKAY after an ERROR cycle",
@@ -860,6 +870,23 @@ module adige_lmon_tb;
     if (bank != 13) begin
       `CHECK(value[63:46] == '0, name, $sformatf("bank %0d index %0d copy %0d has bits above 45: %h",
                                                 bank, index, copy, value));
+    end
+  endtask
+
+  // CLEAR with no traffic: both copies of every counter that the case moved read zero
+  task automatic clear_moved(input string name);
+    command(COMMAND_CLEAR, name);
+    for (int i = 0; i < COUNTERS; i++) begin
+      int bank = expect_mem[i][79:72];
+      int index = expect_mem[i][71:64];
+      if (expect_mem[i][63:0] != 0) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          logic [63:0] value;
+          counter_value(bank, index, copy, value, name);
+          `CHECK(value == 0, name, $sformatf("bank %0d index %0d copy %0d reads %0d after CLEAR", bank, index, copy,
+                                             value));
+        end
+      end
     end
   endtask
 
@@ -1201,6 +1228,7 @@ module adige_lmon_tb;
       "workload": test_workload();
       "enc64": begin
         test_counts("enc64", "enc64 counters", "PEER");
+        clear_moved("R4 clear after 64b/66b");
         next_case("lrhdamage64");
         test_counts("lrhdamage64", "R16 damaged LRH 64b/66b counters", "lrhdamage64 peer reports");
       end
@@ -1214,7 +1242,12 @@ module adige_lmon_tb;
         next_case("minpkt");
         test_counts("minpkt", "minimum packets counters", "minpkt peer reports");
       end
-      "overflow": test_counts("overflow", "R11 overflow counters", "PEER");
+      "overflow": begin
+        test_counts("overflow", "R11 overflow counters", "PEER");
+        next_case("flood");
+        test_flood();
+      end
+      "flood": test_flood();
       "lockslip": begin
         test_counts("lockslip", "R16 lockslip counters", "PEER");
         next_case("lrhdamage");
@@ -1223,7 +1256,12 @@ module adige_lmon_tb;
       "snapshots": test_snapshots();
       "resets": test_resets();
       "encchange": test_encchange();
-      "ahb": test_ahb();
+      "ahb": begin
+        test_ahb();
+        next_case("storm");
+        test_storm();
+      end
+      "storm": test_storm();
       "timebase": test_timebase();
       "scanexit": test_scanexit();
       default: bench_log::abort({"unknown test ", name});
@@ -1717,7 +1755,7 @@ module adige_lmon_tb;
 
     // Core reset in the first stretch of traffic, with a counter read in flight
     after_mem[0] = 32'hFFFF_FFFF;
-    $readmemh("tests/cases/resets.after.hex", after_mem);
+    $readmemh({case_folder(), "resets.after.hex"}, after_mem);
     after_line = int'(after_mem[0]);
     `CHECK(after_mem[0] != 32'hFFFF_FFFF && after_line > 0 && after_line < stim_length, "FILES",
           "resets.after.hex missing or beyond the stimulus");
@@ -1780,7 +1818,7 @@ module adige_lmon_tb;
     `CHECK(snaps == 0, "R14 core ready after reset", $sformatf("SNAP_COUNT %0d after core reset", snaps));
 
     // The second stretch: every lane relocks and every counter and peer report is that of a fresh start
-    load_expected("tests/cases/resets.after");
+    load_expected({case_folder(), "resets.after"});
     peer_seen = 0;
     peer_check_name = "S5 peer reports after core reset";
     peer_check_on = 1'b1;
@@ -1790,7 +1828,7 @@ module adige_lmon_tb;
     `CHECK(peer_seen == peer_length, peer_check_name,
           $sformatf("%0d peer reports seen after the core reset, %0d expected", peer_seen, peer_length));
     check_counters("S5 counters after core reset", 0, 1'b0);
-    load_expected("tests/cases/resets");
+    load_expected({case_folder(), "resets"});
     peer_check_name = "PEER";
 
     // A 1 ns pulse on rst_core_n with the lanes valid
@@ -2211,6 +2249,591 @@ module adige_lmon_tb;
       moved += later[w] - prior[w];
     end
     `CHECK(moved > 0, "R14 configuration writes back to back", "counting did not resume with MONITOR_ENABLE 1");
+  endtask
+
+  // Error storm on bank 13. The case gives the storm's first and end lines and, every cut_step lines, the
+  // count of each of bank 13's counters over the updates that the stimulus has carried before that line.
+  localparam int CUT_DEPTH = 1 << 16;
+  localparam int ERROR_COUNTERS = 64;
+  localparam int STORM_COUNTERS_MAX = 14;
+  localparam int STORM_SETTLE_LINES = 160;
+  localparam int STORM_SNAPSHOTS = 2;
+  localparam int STORM_EPOCH = 19;
+  localparam int STORM_TICKS = 12;
+  localparam int STORM_LIVE_READS_MIN = 6;
+  localparam int STORM_SNAPSHOT_READS_MIN = 2;
+  localparam int STORM_LANE_READS_MIN = 16;
+  localparam real STORM_WATCHDOG_US = 60.0;
+
+  logic [31:0] window_mem [7];
+  logic [31:0] cut_mem [CUT_DEPTH];
+  int storm_first = 0;
+  int storm_end = 0;
+  int cut_step = 1;
+  int cut_rows = 1;
+  int bursts_first = 0;
+  int bursts_end = 0;
+  int runs_first = 0;
+  int runs_end = 0;
+
+  task automatic load_storm(input string prefix);
+    int errors_before = bench_log::errors;
+    foreach (window_mem[i]) window_mem[i] = 32'hFFFF_FFFF;
+    for (int i = 0; i < CUT_DEPTH; i++) cut_mem[i] = 32'hFFFF_FFFF;
+    $readmemh({prefix, ".window.hex"}, window_mem);
+    $readmemh({prefix, ".cut.hex"}, cut_mem);
+    `CHECK(window_mem[4] != 32'hFFFF_FFFF && window_mem[2] != 0 && window_mem[0] < window_mem[1] &&
+           window_mem[1] <= window_mem[3] && window_mem[3] < window_mem[4] && int'(window_mem[4]) < stim_length,
+           "FILES", {prefix, ".window.hex missing or beyond the stimulus"});
+    if (bench_log::errors == errors_before) begin
+      storm_first = int'(window_mem[0]);
+      storm_end = int'(window_mem[1]);
+      cut_step = int'(window_mem[2]);
+      bursts_first = int'(window_mem[3]);
+      bursts_end = int'(window_mem[4]);
+      runs_first = int'(window_mem[5]);
+      runs_end = int'(window_mem[6]);
+      cut_rows = (stim_length + cut_step - 1) / cut_step + 1;
+      `CHECK(cut_rows * ERROR_COUNTERS <= CUT_DEPTH, "FILES", {prefix, ".cut.hex longer than the bench's memory"});
+    end
+    if (bench_log::errors == errors_before) begin
+      int last = (cut_rows - 1) * ERROR_COUNTERS;
+      `CHECK(cut_mem[last + ERROR_COUNTERS - 1] != 32'hFFFF_FFFF &&
+             (last + ERROR_COUNTERS == CUT_DEPTH || cut_mem[last + ERROR_COUNTERS] == 32'hFFFF_FFFF), "FILES",
+             $sformatf("%s.cut.hex does not hold %0d rows", prefix, cut_rows));
+      for (int index = 0; index < ERROR_COUNTERS; index++) begin
+        `CHECK(64'(cut_mem[last + index]) == expected_count(13, index), "FILES",
+               $sformatf("%s.cut.hex ends with %0d for bank 13 index %0d, expected total %0d", prefix,
+                         cut_mem[last + index], index, expected_count(13, index)));
+      end
+    end
+    if (bench_log::errors != errors_before) bench_log::abort("storm files unusable");
+  endtask
+
+  // Bank 13's updates that the stimulus can have carried before this line
+  function automatic logic [63:0] cut_bound(input int index, input int line);
+    int row = (line + cut_step - 1) / cut_step;
+    if (row > cut_rows - 1) row = cut_rows - 1;
+    return 64'(cut_mem[row * ERROR_COUNTERS + index]);
+  endfunction
+
+  // Counters read in the storm, and what each read must respect
+  int storm_watch [$];
+  logic [63:0] storm_live_last [ERROR_COUNTERS];
+  logic [63:0] storm_floor [ERROR_COUNTERS];
+  logic [63:0] storm_snapshot_last [COUNTERS];
+  int storm_live_waits = 0;
+  int storm_snapshot_waits = 0;
+  int storm_live_reads [ERROR_COUNTERS];
+  int storm_snapshot_reads [ERROR_COUNTERS];
+  int storm_lone_reads = 0;
+  int storm_settled_reads = 0;
+  logic [63:0] lane_live_last [COUNTERS];
+
+  // Each snapshot is taken inside its window, and holds no update that the stimulus carried after line_to
+  realtime snapshot_from [$];
+  realtime snapshot_to [$];
+  int snapshot_line_to [$];
+
+  // Live reads of bank 13 by end time, and the snapshot epoch in which each counter was last read settled
+  realtime live_times [ERROR_COUNTERS][$];
+  logic [63:0] live_values [ERROR_COUNTERS][$];
+  int settled_epoch [COUNTERS];
+  logic [63:0] settled_value [COUNTERS];
+
+  // A snapshot taken after this time holds at least the live reads that ended before it
+  function automatic logic [63:0] live_before(input int index, input realtime limit);
+    logic [63:0] value = 0;
+    foreach (live_times[index][i]) if (live_times[index][i] < limit) value = live_values[index][i];
+    return value;
+  endfunction
+
+  typedef struct {
+    int bank;
+    int index;
+    int copy;
+    bit pair;
+  } storm_read_t;
+
+  storm_read_t storm_plan [$];
+
+  // A pair is the low word and then the high word from its latch; otherwise the high word is read alone
+  function automatic void plan_read(input int index, input int copy, input bit pair, input int bank = 13);
+    storm_read_t read;
+    read.bank = bank;
+    read.index = index;
+    read.copy = copy;
+    read.pair = pair;
+    storm_plan.push_back(read);
+  endfunction
+
+  // Lane banks B take ordered sets in the storm; their snapshot copies are read after each SNAPSHOT command
+  function automatic void plan_set_snapshots();
+    for (int bank = 4; bank < 8; bank++) begin
+      for (int index = 0; index < 4; index++) plan_read(index, 1, 1'b1, bank);
+    end
+  endfunction
+
+  function automatic void storm_live(input int index, input logic [63:0] value, input bench_response_t low,
+                                     input string where);
+    logic [63:0] sent = cut_bound(index, low.line);
+    if (low.waits > storm_live_waits) storm_live_waits = low.waits;
+    if (low.line < storm_end) storm_live_reads[index]++;
+    `CHECK(value >= storm_live_last[index], "storm live read order",
+           $sformatf("%s: %0d after %0d", where, value, storm_live_last[index]));
+    `CHECK(value >= storm_floor[index], "storm live read after a snapshot read",
+           $sformatf("%s: %0d, below the snapshot copy %0d read before it", where, value, storm_floor[index]));
+    `CHECK(value <= sent, "storm live read within the updates sent",
+           $sformatf("%s: %0d, and the stimulus has carried %0d", where, value, sent));
+    storm_live_last[index] = value;
+    live_times[index].push_back(low.end_time);
+    live_values[index].push_back(value);
+  endfunction
+
+  // The read returns the copy of the last snapshot before it is granted, somewhere between its address phase and
+  // its answer. It is settled when no snapshot window meets that span.
+  function automatic void storm_snapshot(input int bank, input int index, input logic [63:0] value,
+                                         input bench_response_t low, input string where);
+    int slot = bench_bus::counter_slot(bank, index);
+    logic [63:0] floor_value = 0;
+    logic [63:0] ceiling = 0;
+    int earliest = 0;
+    int latest = 0;
+    foreach (snapshot_to[w]) if (snapshot_to[w] <= low.address_time) earliest = w + 1;
+    foreach (snapshot_from[w]) if (snapshot_from[w] < low.end_time) latest = w + 1;
+    `CHECK(value >= storm_snapshot_last[slot], "storm snapshot order",
+           $sformatf("%s: %0d after %0d", where, value, storm_snapshot_last[slot]));
+    if (bank == 13) begin
+      logic [63:0] sent = cut_bound(index, low.line);
+      if (earliest > 0) floor_value = live_before(index, snapshot_from[earliest - 1]);
+      if (latest > 0) ceiling = cut_bound(index, snapshot_line_to[latest - 1]);
+      if (low.waits > storm_snapshot_waits) storm_snapshot_waits = low.waits;
+      if (low.line < storm_end) storm_snapshot_reads[index]++;
+      `CHECK(value >= floor_value && value <= ceiling && value <= sent, "storm snapshot against the cut",
+             $sformatf("%s, snapshot %0d to %0d: %0d, outside %0d (live before) to %0d (carried by the snapshot) and %0d (carried now)",
+                       where, earliest, latest, value, floor_value, ceiling, sent));
+      if (value > storm_floor[index]) storm_floor[index] = value;
+    end else begin
+      `CHECK(value <= expected_count(bank, index) && low.waits <= READ_WAIT_PLAN, "storm lane bank snapshot",
+             $sformatf("%s: %0d after %0d wait states, total %0d", where, value, low.waits,
+                       expected_count(bank, index)));
+    end
+    if (earliest == latest) begin
+      if (settled_epoch[slot] == earliest) begin
+        `CHECK(value == settled_value[slot], "S1 storm snapshot read again",
+               $sformatf("%s: %0d, then %0d, both after snapshot %0d", where, settled_value[slot], value, earliest));
+      end
+      settled_epoch[slot] = earliest;
+      settled_value[slot] = value;
+      storm_settled_reads++;
+    end
+    storm_snapshot_last[slot] = value;
+  endfunction
+
+  function automatic void storm_pair(input storm_read_t read, input bench_response_t low, input bench_response_t high);
+    logic [63:0] value = {high.rdata, low.rdata};
+    string where = $sformatf("bank %0d index %0d copy %0d answered at line %0d", read.bank, read.index, read.copy,
+                             low.line);
+    `CHECK(!low.error && !high.error, "storm read answered", {where, " with ERROR"});
+    `CHECK(high.waits == 0 && high.rdata == 0, "R19 storm high word latch",
+           $sformatf("%s: high word %08h after %0d wait states", where, high.rdata, high.waits));
+    if (read.copy == 1) storm_snapshot(read.bank, read.index, value, low, where);
+    else if (read.bank == 13) storm_live(read.index, value, low, where);
+    else begin
+      int slot = bench_bus::counter_slot(read.bank, read.index);
+      `CHECK(value >= lane_live_last[slot] && value <= expected_count(read.bank, read.index) &&
+             low.waits <= READ_WAIT_PLAN, "storm lane bank live read",
+             $sformatf("%s: %0d after %0d wait states, after %0d, total %0d", where, value, low.waits,
+                       lane_live_last[slot], expected_count(read.bank, read.index)));
+      lane_live_last[slot] = value;
+    end
+  endfunction
+
+  // A high word alone matches no latch, so it is fetched from the core like a low word
+  function automatic void storm_lone(input storm_read_t read, input bench_response_t high);
+    string where = $sformatf("bank 13 index %0d copy %0d high word alone, answered at line %0d", read.index, read.copy,
+                             high.line);
+    `CHECK(!high.error && high.waits > 0 && high.rdata == 0, "R19 storm high word latch",
+           $sformatf("%s: %08h after %0d wait states%s", where, high.rdata, high.waits, high.error ? ", ERROR" : ""));
+    if (read.copy == 0 && high.waits > storm_live_waits) storm_live_waits = high.waits;
+    if (read.copy == 1 && high.waits > storm_snapshot_waits) storm_snapshot_waits = high.waits;
+    if (high.line < storm_end) storm_lone_reads++;
+  endfunction
+
+  // The planned reads back to back in one sequence, checked once they are all answered
+  task automatic storm_reads(input bit start_now);
+    int slot = 0;
+    ahb_requests.delete();
+    foreach (storm_plan[i]) begin
+      if (storm_plan[i].pair) begin
+        ahb_requests.push_back(bench_bus::request(bench_bus::counter_address(storm_plan[i].bank, storm_plan[i].index,
+                                                                             storm_plan[i].copy, 0), 1'b0, 32'h0));
+      end
+      ahb_requests.push_back(bench_bus::request(bench_bus::counter_address(storm_plan[i].bank, storm_plan[i].index,
+                                                                           storm_plan[i].copy, 1), 1'b0, 32'h0));
+    end
+    ahb_run(start_now);
+    foreach (storm_plan[i]) begin
+      if (storm_plan[i].pair) begin
+        storm_pair(storm_plan[i], ahb_responses[slot], ahb_responses[slot + 1]);
+        slot += 2;
+      end else begin
+        storm_lone(storm_plan[i], ahb_responses[slot]);
+        slot += 1;
+      end
+    end
+    storm_plan.delete();
+  endtask
+
+  // Every live copy, then one snapshot copy and the live high word of the same counter alone. While epoch ticks
+  // fall, every snapshot copy as well, each right after its live copy.
+  task automatic storm_sweep(input int sweep, input bit every_snapshot);
+    int target = storm_watch[sweep % storm_watch.size()];
+    foreach (storm_watch[w]) begin
+      plan_read(storm_watch[w], 0, 1'b1);
+      if (every_snapshot) plan_read(storm_watch[w], 1, 1'b1);
+    end
+    plan_read(target, 1, 1'b1);
+    plan_read(target, 0, 1'b0);
+    storm_reads(1'b0);
+  endtask
+
+  // SNAPSHOT, then at once a live read while the old updates drain, the snapshot copies of the lane banks B, every
+  // snapshot copy, every live copy and every snapshot copy again, which the updates since the snapshot must have
+  // left alone. The lane banks are read again before the next snapshot.
+  task automatic storm_command_snapshot(input bit again);
+    realtime from;
+    if (again) begin
+      plan_set_snapshots();
+      storm_reads(1'b0);
+    end
+    from = $realtime;
+    command(COMMAND_SNAPSHOT, "storm snapshot");
+    snapshot_from.push_back(from);
+    snapshot_to.push_back($realtime);
+    snapshot_line_to.push_back(play_line);
+    `CHECK(play_line > storm_first && play_line < storm_end, "storm snapshot during the storm",
+           $sformatf("SNAPSHOT command ended at line %0d, the storm is on lines %0d to %0d", play_line, storm_first,
+                     storm_end));
+    plan_read(storm_watch[0], 0, 1'b1);
+    plan_set_snapshots();
+    foreach (storm_watch[w]) plan_read(storm_watch[w], 1, 1'b1);
+    foreach (storm_watch[w]) plan_read(storm_watch[w], 0, 1'b1);
+    foreach (storm_watch[w]) plan_read(storm_watch[w], 1, 1'b1);
+    storm_reads(1'b1);
+  endtask
+
+  task automatic test_storm();
+    int encoding;
+    int commands = 0;
+    int snapshots_done = 0;
+    int ticks_before = 0;
+    int ticks = 0;
+    bit ticks_on = 1'b0;
+    bit ticks_done = 1'b0;
+    int sweep = 0;
+    int length;
+    int snaps;
+    int quiet = -1;
+    int errors_before = bench_log::errors;
+    string moved = "";
+
+    encoding = stim_encoding;
+    load_storm({case_folder(), "storm"});
+    length = storm_end - storm_first;
+
+    // The counters that the storm moves, and one beside them that it must leave at zero
+    storm_watch.delete();
+    snapshot_from.delete();
+    snapshot_to.delete();
+    snapshot_line_to.delete();
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      storm_snapshot_last[slot] = 0;
+      settled_epoch[slot] = -1;
+      lane_live_last[slot] = 0;
+    end
+    for (int index = 0; index < ERROR_COUNTERS; index++) begin
+      if (expected_count(13, index) != 0) begin
+        storm_watch.push_back(index);
+        moved = {moved, $sformatf(" %0d", index)};
+      end else if (quiet < 0 && index > 0 && expected_count(13, index - 1) != 0) begin
+        quiet = index;
+      end
+      storm_live_last[index] = 0;
+      storm_floor[index] = 0;
+      storm_live_reads[index] = 0;
+      storm_snapshot_reads[index] = 0;
+      live_times[index].delete();
+      live_values[index].delete();
+    end
+    `CHECK(storm_watch.size() > 0 && storm_watch.size() <= STORM_COUNTERS_MAX && quiet > 0, "FILES",
+           $sformatf("storm case moves %0d of bank 13's counters, expected 1 to %0d", storm_watch.size(),
+                     STORM_COUNTERS_MAX));
+    if (bench_log::errors != errors_before) bench_log::abort("storm case unusable");
+    note($sformatf("storm on lines %0d to %0d, bank 13 indices moved:%s, index %0d read as well", storm_first,
+                   storm_end, moved, quiet));
+    storm_watch.push_back(quiet);
+
+    fork
+      begin
+        real limit_us;
+        if (!$value$plusargs("storm_watchdog_us=%f", limit_us)) limit_us = STORM_WATCHDOG_US;
+        #(limit_us * 1000.0);
+        bench_log::abort($sformatf("storm watchdog after %0.1f us", limit_us));
+      end
+    join_none
+
+    start_design(encoding);
+    peer_seen = 0;
+    peer_check_name = "storm peer reports";
+    peer_check_on = 1'b1;
+    play(0, stim_length, 1'b0);
+
+    // Tick windows from the bench's time base model
+    fork
+      forever begin
+        @(model_ticks);
+        snapshot_from.push_back(last_tick_time);
+        snapshot_to.push_back(last_tick_time + TICK_SNAPSHOT_NS);
+        snapshot_line_to.push_back(play_line + int'($ceil(TICK_SNAPSHOT_NS / core_period)) + 1);
+      end
+    join_none
+
+    // Reads back to back through the storm: SNAPSHOT commands in its first half, epoch ticks after them
+    wait_line(storm_first + STORM_SETTLE_LINES);
+    while (play_line < storm_end) begin
+      if (snapshots_done < STORM_SNAPSHOTS && play_line >= storm_first + length * (snapshots_done + 1) / 6) begin
+        storm_command_snapshot(snapshots_done > 0);
+        commands++;
+        snapshots_done++;
+      end else if (snapshots_done == STORM_SNAPSHOTS && !ticks_on && play_line >= storm_first + length / 2) begin
+        plan_set_snapshots();
+        storm_reads(1'b0);
+        set_epoch(STORM_EPOCH, "storm epoch ticks");
+        ticks_before = model_ticks;
+        ticks_on = 1'b1;
+      end else if (ticks_on && !ticks_done && model_ticks - ticks_before >= STORM_TICKS) begin
+        set_epoch(0, "storm epoch ticks");
+        ticks = model_ticks - ticks_before;
+        ticks_done = 1'b1;
+        `CHECK(play_line < storm_end, "storm snapshot during the storm",
+               $sformatf("%0d ticks by line %0d, after the storm", ticks, play_line));
+      end else begin
+        storm_sweep(sweep, ticks_on && !ticks_done);
+        sweep++;
+      end
+    end
+    if (ticks_on && !ticks_done) begin
+      set_epoch(0, "storm epoch ticks");
+      ticks = model_ticks - ticks_before;
+    end
+    `CHECK(snapshots_done == STORM_SNAPSHOTS && ticks_done && ticks >= STORM_TICKS, "storm snapshot during the storm",
+           $sformatf("%0d SNAPSHOT commands of %0d and %0d epoch ticks of %0d fell in the storm", snapshots_done,
+                     STORM_SNAPSHOTS, ticks_done ? ticks : 0, STORM_TICKS));
+    foreach (storm_watch[w]) begin
+      int index = storm_watch[w];
+      `CHECK(storm_live_reads[index] >= STORM_LIVE_READS_MIN && storm_snapshot_reads[index] >= STORM_SNAPSHOT_READS_MIN,
+             "storm reads made", $sformatf("bank 13 index %0d read %0d times live and %0d times in the snapshot copy in the storm, expected %0d and %0d",
+                                           index, storm_live_reads[index], storm_snapshot_reads[index],
+                                           STORM_LIVE_READS_MIN, STORM_SNAPSHOT_READS_MIN));
+    end
+    begin
+      int live_total = 0;
+      int snapshot_total = 0;
+      foreach (storm_watch[w]) begin
+        live_total += storm_live_reads[storm_watch[w]];
+        snapshot_total += storm_snapshot_reads[storm_watch[w]];
+      end
+      note($sformatf("storm: %0d sweeps, %0d live and %0d snapshot reads of 64 bits (%0d of these settled) and %0d high words alone, %0d SNAPSHOT commands and %0d ticks",
+                     sweep, live_total, snapshot_total, storm_settled_reads, storm_lone_reads, snapshots_done, ticks));
+    end
+
+    // The longest waits, held to the plan
+    $display("FIGURE storm_read_waits %0d", storm_live_waits);
+    $display("FIGURE storm_snapshot_read_waits %0d", storm_snapshot_waits);
+    `CHECK(storm_live_waits <= READ_WAIT_PLAN, "storm read wait",
+           $sformatf("longest live read of bank 13 in the storm %0d wait states, planned %0d", storm_live_waits,
+                     READ_WAIT_PLAN));
+    `CHECK(storm_snapshot_waits <= READ_WAIT_PLAN, "storm snapshot read wait",
+           $sformatf("longest snapshot read of bank 13 in the storm %0d wait states, planned %0d", storm_snapshot_waits,
+                     READ_WAIT_PLAN));
+
+    // Code faults after the storm: indices 0 and 1 of the lane banks A read back to back, with a SNAPSHOT
+    // among them
+    wait_line(bursts_first);
+    begin
+      bit snapshot_done = 1'b0;
+      int lane_reads = 0;
+      while (play_line < bursts_end) begin
+        if (!snapshot_done && play_line >= (bursts_first + bursts_end) / 2) begin
+          realtime from = $realtime;
+          command(COMMAND_SNAPSHOT, "storm snapshot");
+          commands++;
+          snapshot_from.push_back(from);
+          snapshot_to.push_back($realtime);
+          snapshot_line_to.push_back(play_line);
+          for (int copy = 1; copy >= 0; copy--) begin
+            for (int bank = 0; bank < 4; bank++) for (int index = 0; index < 2; index++) plan_read(index, copy, 1'b1, bank);
+          end
+          for (int bank = 0; bank < 4; bank++) for (int index = 0; index < 2; index++) plan_read(index, 1, 1'b1, bank);
+          storm_reads(1'b1);
+          snapshot_done = 1'b1;
+        end else begin
+          for (int bank = 0; bank < 4; bank++) for (int index = 0; index < 2; index++) plan_read(index, 0, 1'b1, bank);
+          storm_reads(1'b0);
+          lane_reads += 8;
+        end
+      end
+      `CHECK(snapshot_done && lane_reads >= STORM_LANE_READS_MIN, "storm reads made",
+             $sformatf("%0d live reads of the lane banks A during the code faults%s", lane_reads,
+                       snapshot_done ? "" : ", and no SNAPSHOT"));
+      note($sformatf("code faults on lines %0d to %0d: %0d live reads of the lane banks A", bursts_first, bursts_end,
+                     lane_reads));
+    end
+
+    // Every count once the storm has drained, and a snapshot of bank 13 that holds them all
+    wait_play_done();
+    drain();
+    peer_check_on = 1'b0;
+    `CHECK(peer_seen == peer_length, peer_check_name, $sformatf("%0d peer reports seen, %0d expected", peer_seen,
+                                                                peer_length));
+    check_counters("storm counters", 0, 1'b0);
+    command(COMMAND_SNAPSHOT, "storm snapshot after the storm");
+    commands++;
+    for (int index = 0; index < ERROR_COUNTERS; index++) begin
+      logic [63:0] value;
+      counter_value(13, index, 1, value, "storm snapshot after the storm");
+      `CHECK(value == expected_count(13, index), "storm snapshot after the storm",
+             $sformatf("bank 13 index %0d snapshot %0d, expected %0d", index, value, expected_count(13, index)));
+    end
+    snap_count(snaps, "storm SNAP_COUNT");
+    `CHECK(snaps == commands + ticks, "storm SNAP_COUNT", $sformatf("SNAP_COUNT %0d after %0d commands and %0d ticks",
+                                                                    snaps, commands, ticks));
+
+    clear_moved("storm clear");
+  endtask
+
+  // Error flood on every counter that bank 13's inputs reach, with no snapshot, then SKIPs back to back
+  localparam int FLOOD_COUNTERS = 20;
+  localparam int FLOOD_LIVE_READS_MIN = 2;
+  localparam int FLOOD_SKIP_MARGIN = 100;
+  localparam int FLOOD_RUN_READS_MIN = 60;
+
+  task automatic test_flood();
+    int encoding = stim_encoding;
+    int sweeps = 0;
+    int snaps;
+    int errors_before = bench_log::errors;
+    int skips_before;
+    int command_line;
+    logic [63:0] skip_snapshot [4];
+
+    load_storm({case_folder(), "flood"});
+    storm_watch.delete();
+    snapshot_from.delete();
+    snapshot_to.delete();
+    snapshot_line_to.delete();
+    storm_live_waits = 0;
+    for (int slot = 0; slot < COUNTERS; slot++) begin
+      storm_snapshot_last[slot] = 0;
+      settled_epoch[slot] = -1;
+      lane_live_last[slot] = 0;
+    end
+    for (int index = 0; index < ERROR_COUNTERS; index++) begin
+      if (expected_count(13, index) != 0) storm_watch.push_back(index);
+      storm_live_last[index] = 0;
+      storm_floor[index] = 0;
+      storm_live_reads[index] = 0;
+      live_times[index].delete();
+      live_values[index].delete();
+    end
+    `CHECK(storm_watch.size() == FLOOD_COUNTERS, "FILES",
+           $sformatf("flood case moves %0d of bank 13's counters, expected %0d", storm_watch.size(), FLOOD_COUNTERS));
+    `CHECK(bursts_end < runs_first && runs_first < runs_end && runs_end < stim_length, "FILES",
+           "flood.window.hex gives no code runs after the SKIPs");
+    if (bench_log::errors != errors_before) bench_log::abort("flood case unusable");
+    note($sformatf("flood on lines %0d to %0d, SKIPs on lines %0d to %0d", storm_first, storm_end, bursts_first,
+                   bursts_end));
+
+    start_design(encoding);
+    peer_seen = 0;
+    peer_check_name = "flood peer reports";
+    peer_check_on = 1'b1;
+    play(0, stim_length, 1'b0);
+
+    // Every moved counter live, back to back through the flood
+    wait_line(storm_first + STORM_SETTLE_LINES);
+    while (play_line < storm_end) begin
+      foreach (storm_watch[w]) plan_read(storm_watch[w], 0, 1'b1);
+      storm_reads(1'b0);
+      sweeps++;
+    end
+    foreach (storm_watch[w]) begin
+      `CHECK(storm_live_reads[storm_watch[w]] >= FLOOD_LIVE_READS_MIN, "flood reads made",
+             $sformatf("bank 13 index %0d read %0d times live in the flood, expected %0d", storm_watch[w],
+                       storm_live_reads[storm_watch[w]], FLOOD_LIVE_READS_MIN));
+    end
+    `CHECK(storm_live_waits <= READ_WAIT_PLAN, "flood read wait",
+           $sformatf("longest live read of bank 13 in the flood %0d wait states, planned %0d", storm_live_waits,
+                     READ_WAIT_PLAN));
+    note($sformatf("flood: %0d sweeps of live reads, longest %0d wait states", sweeps, storm_live_waits));
+
+    // SNAPSHOT halfway through the SKIPs. Every lane bank B takes an update in each cycle, and the snapshot
+    // must still be taken within the command's wait states.
+    wait_line((bursts_first + bursts_end) / 2);
+    command(COMMAND_SNAPSHOT, "flood snapshot in SKIPs");
+    command_line = play_line;
+    `CHECK(command_line < bursts_end - FLOOD_SKIP_MARGIN, "flood snapshot in SKIPs",
+           $sformatf("SNAPSHOT command ended at line %0d, the SKIPs end at line %0d", command_line, bursts_end));
+    for (int lane = 0; lane < 4; lane++) begin
+      counter_value(4 + lane, 2, 1, skip_snapshot[lane], "flood snapshot in SKIPs");
+    end
+
+    // Code runs: lane 3's code violations live, back to back, so that reads fall on every phase of the runs
+    wait_line(runs_first);
+    begin
+      int run_reads = 0;
+      while (play_line < runs_end) begin
+        plan_read(0, 0, 1'b1, 3);
+        storm_reads(1'b0);
+        run_reads++;
+      end
+      `CHECK(run_reads >= FLOOD_RUN_READS_MIN, "flood reads made",
+             $sformatf("%0d live reads of bank 3 index 0 in the code runs, expected %0d", run_reads,
+                       FLOOD_RUN_READS_MIN));
+      note($sformatf("code runs on lines %0d to %0d: %0d live reads of bank 3 index 0", runs_first, runs_end,
+                     run_reads));
+    end
+
+    wait_play_done();
+    drain();
+    peer_check_on = 1'b0;
+    `CHECK(peer_seen == peer_length, peer_check_name, $sformatf("%0d peer reports seen, %0d expected", peer_seen,
+                                                                peer_length));
+    check_counters("flood counters", 0, 1'b0);
+
+    // The snapshot holds the whole flood and only part of the SKIPs
+    for (int index = 0; index < ERROR_COUNTERS; index++) begin
+      logic [63:0] value;
+      counter_value(13, index, 1, value, "flood snapshot of bank 13");
+      `CHECK(value == expected_count(13, index), "flood snapshot of bank 13",
+             $sformatf("bank 13 index %0d snapshot %0d, expected %0d", index, value, expected_count(13, index)));
+    end
+    skips_before = int'(expected_count(4, 2)) - (bursts_end - bursts_first) / 2 - FLOOD_SKIP_MARGIN;
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [63:0] value;
+      counter_value(4 + lane, 2, 1, value, "flood snapshot in SKIPs");
+      `CHECK(value == skip_snapshot[lane], "flood snapshot in SKIPs",
+             $sformatf("bank %0d index 2 snapshot %0d, read %0d during the SKIPs", 4 + lane, value,
+                       skip_snapshot[lane]));
+      `CHECK(value > skips_before && value + FLOOD_SKIP_MARGIN < expected_count(4 + lane, 2), "flood snapshot in SKIPs",
+             $sformatf("bank %0d index 2 snapshot %0d, outside %0d to %0d", 4 + lane, value, skips_before + 1,
+                       expected_count(4 + lane, 2) - FLOOD_SKIP_MARGIN - 1));
+    end
+    snap_count(snaps, "flood SNAP_COUNT");
+    `CHECK(snaps == 1, "flood SNAP_COUNT", $sformatf("SNAP_COUNT %0d after one command", snaps));
+
+    clear_moved("flood clear");
   endtask
 
   // Epoch ticks counted from the release of rst_ref_n

@@ -132,10 +132,10 @@ class Align8b10b:
             else:
                 word.append((value, control, False))
 
-        # one update per word: invalid codes win over disparity errors
+        # a word with both kinds moves both counters
         if invalid:
             self.counters.add(self.lane, cnt.CODE_VIOLATION, invalid)
-        elif disparity_errors:
+        if disparity_errors:
             self.counters.add(self.lane, cnt.DISPARITY_ERROR, disparity_errors)
 
         self.record.write(word, cycle)

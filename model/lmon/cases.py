@@ -908,6 +908,227 @@ def damaged_lrh(encoding, seed):
     return stimulus, dict(counts, sent=build.link.sent)
 
 
+# Error storm: back-to-back 26-byte packets, each with a bad VCRC or ICRC, on VLs 0 to 2, 9 and 15, a bad
+# FCTBS in every flow-control packet on VLs 0 and 3, and a peer report in every cycle whose limit trails the
+# blocks sent on its VL, so that every report and every packet end on VLs 0 to 2 is an FCCL error. Groups
+# of ordered sets between the packets keep the lane banks B busy as well.
+STORM_VLS = (0, 1, 2, 9, 15)
+STORM_PACKETS = 4600
+STORM_FLOW_EVERY = 12
+STORM_FLOW_VLS = (0, 3)
+STORM_SETS = (("SKIP",), ("UNKNOWN", "SKIP"), ("TS1", "SKIP"), ("SKIP", "SKIP", "SKIP"), ("TS2", "UNKNOWN"),
+              ("SKIP", "UNKNOWN", "SKIP"), ("SKIP", "IDLE", "SKIP"))
+STORM_LIMIT_LAG = 300
+# peer reports start this many cycles before the first bad packet and go on this many after the last,
+# both beyond the model's shift of the reports, and the traffic around the storm keeps clear of them
+STORM_LEAD = 120
+STORM_TRAIL = 16
+STORM_QUIET = 240
+# the prefix counts of bank 13 are given every CUT_STEP stimulus lines
+CUT_STEP = 16
+# code faults after the storm, for the lane banks A
+STORM_BURSTS = 64
+STORM_BURST_WORDS = 2
+STORM_BURST_GAP = 20
+
+
+def word_start(link, lane):
+    """Stream position of the first byte of the lane's next canonical word, from its skew in symbols."""
+    position = len(link) + lane
+    while (position // 4 + LANES_8B10B[lane][0]) % 4:
+        position += 4
+    return position
+
+
+def code_bursts(link, count):
+    """On every lane, a canonical word with two invalid codes and the next one with a disparity error, then
+    enough good words that the bad-word count clears, so the lock is kept."""
+    for _ in range(count):
+        starts = [word_start(link, lane) for lane in range(4)]
+        link.idle(4 * (STORM_BURST_WORDS + STORM_BURST_GAP + 1))
+        for position in starts:
+            link.fault(position, "invalid")
+            link.fault(position + 8, "invalid")
+            link.fault(position + 20, "disparity")
+
+
+def lock_loss(link):
+    """Four bad canonical words in a row on every lane, the last with two invalid codes."""
+    starts = [word_start(link, lane) for lane in range(4)]
+    link.idle(4 * (4 * 4 + 1))
+    for position in starts:
+        for word in range(4):
+            link.fault(position + 16 * word, "invalid")
+        link.fault(position + 16 * 3 + 8, "invalid")
+
+
+def unknown_ordered_set(link):
+    """COM and three data bytes on every lane, which is neither SKIP nor a training sequence."""
+    return link.raw([(pk.COM, True)] * 4 + [tx.IDLE] * 12)
+
+
+def storm():
+    build = Build(tx.ENCODING_8B10B, 1717)
+    link = build.link
+    build.preamble()
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl, op=pk.OP_INIT)
+    build.traffic(600, vls=TRACKED, gap=2)
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.to_word()
+    link.idle(4 * STORM_QUIET)
+
+    start = len(link)
+    limits = [(link.blocks_sent[vl] - STORM_LIMIT_LAG) % 4096 for vl in range(cnt.DATA_VLS)]
+    flows = 0
+    for n in range(STORM_PACKETS):
+        vl = STORM_VLS[n % len(STORM_VLS)]
+        damage = "vcrc" if vl >= cnt.DATA_VLS or n // len(STORM_VLS) % 2 == 0 else "icrc"
+        build.data(vl, 6, sl=n % 16, damage=damage)
+        if n % STORM_FLOW_EVERY == STORM_FLOW_EVERY - 1:
+            # successive FCTBS values on one VL are off by 1 and 2 in turn, so each differs from the count
+            flow_vl = STORM_FLOW_VLS[flows % len(STORM_FLOW_VLS)]
+            offset = 1 + flows // len(STORM_FLOW_VLS) % 2
+            build.flow_control(flow_vl, fctbs=(link.blocks_sent[flow_vl] + offset) % 4096)
+            flows += 1
+        if n % STORM_FLOW_EVERY == STORM_FLOW_EVERY // 2 - 1:
+            for kind in STORM_SETS[n // STORM_FLOW_EVERY % len(STORM_SETS)]:
+                if kind == "UNKNOWN":
+                    unknown_ordered_set(link)
+                elif kind == "IDLE":
+                    link.idle(4)
+                else:
+                    link.ordered_set(kind)
+    end = len(link)
+
+    # healthy limits, then flow control on every tracked VL, with no traffic in between
+    link.idle(4 * STORM_QUIET)
+    for vl in range(cnt.DATA_VLS):
+        build.report(vl)
+    link.idle(4 * STORM_QUIET)
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.to_word()
+    link.idle(4 * STORM_QUIET)
+    bursts = len(link)
+    code_bursts(link, STORM_BURSTS)
+    bursts_end = len(link)
+
+    # every lane loses its lock, then the lanes lock and align again
+    link.idle(4 * STORM_BURST_GAP)
+    lock_loss(link)
+    build.relock()
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.tail()
+
+    stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+    first = build.send(stimulus, tx.full_rate)
+    storm_first = build.cycle_of(start, first, tx.full_rate)
+    storm_last = build.cycle_of(end - 1, first, tx.full_rate)
+    reports_from = storm_first - STORM_LEAD
+    reports_end = storm_last + STORM_TRAIL
+    for cycle in range(reports_from, reports_end):
+        vl = cycle % cnt.DATA_VLS
+        if stimulus.peer[cycle] is None:
+            stimulus.report(cycle, vl, limits[vl])
+    return stimulus, {"storm": (storm_first, reports_end), "cut": CUT_STEP,
+                      "bursts": (build.cycle_of(bursts, first, tx.full_rate),
+                                 build.cycle_of(bursts_end - 1, first, tx.full_rate)),
+                      "sent": link.sent}
+
+
+# Error flood: every counter of bank 13 that its inputs reach moves, and no snapshot is taken, so the
+# queue can fill to its full depth. Back-to-back SKIPs on every lane follow, for a SNAPSHOT command that
+# the lane banks B must not hold back.
+FLOOD_VLS = (0, 1, 2, 3, 9, 15)
+FLOOD_PACKETS = 1800
+FLOOD_FLOW_EVERY = 3
+FLOOD_SKIPS = 700
+# invalid codes in three lane words in a row on every lane, for queue merges in the lane banks A
+FLOOD_RUNS = 80
+FLOOD_RUN_WORDS = 3
+FLOOD_RUN_GAP = 33
+
+
+def code_runs(link, count):
+    """On every lane, one invalid code in each of FLOOD_RUN_WORDS canonical words in a row, then enough good
+    words that the bad-word count clears."""
+    for _ in range(count):
+        starts = [word_start(link, lane) for lane in range(4)]
+        link.idle(4 * (FLOOD_RUN_WORDS + FLOOD_RUN_GAP + 1))
+        for position in starts:
+            for word in range(FLOOD_RUN_WORDS):
+                link.fault(position + 16 * word, "invalid")
+
+
+def flood():
+    build = Build(tx.ENCODING_8B10B, 1818)
+    link = build.link
+    build.preamble()
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl, op=pk.OP_INIT)
+    build.traffic(300, vls=TRACKED, gap=2)
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.to_word()
+    link.idle(4 * STORM_QUIET)
+
+    start = len(link)
+    limits = [(link.blocks_sent[vl] - STORM_LIMIT_LAG) % 4096 for vl in range(cnt.DATA_VLS)]
+    flows = 0
+    for n in range(FLOOD_PACKETS):
+        vl = FLOOD_VLS[n % len(FLOOD_VLS)]
+        damage = "vcrc" if n // len(FLOOD_VLS) % 2 == 0 else "icrc"
+        build.data(vl, 6, sl=n % 16, damage=damage)
+        if n % FLOOD_FLOW_EVERY == FLOOD_FLOW_EVERY - 1:
+            flow_vl = flows % cnt.DATA_VLS
+            offset = 1 + flows // cnt.DATA_VLS % 2
+            build.flow_control(flow_vl, fctbs=(link.blocks_sent[flow_vl] + offset) % 4096)
+            flows += 1
+    end = len(link)
+
+    link.idle(4 * STORM_QUIET)
+    for vl in range(cnt.DATA_VLS):
+        build.report(vl)
+    link.idle(4 * STORM_QUIET)
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.to_word()
+    link.idle(4 * STORM_QUIET)
+
+    # SKIPs back to back
+    link.pad(8)
+    skips = len(link)
+    for _ in range(FLOOD_SKIPS):
+        link.ordered_set("SKIP")
+    skips_end = len(link)
+    link.idle(4 * STORM_QUIET)
+    runs = len(link)
+    code_runs(link, FLOOD_RUNS)
+    runs_end = len(link)
+    link.idle(4 * STORM_QUIET)
+    for vl in range(cnt.DATA_VLS):
+        build.flow_control(vl)
+    build.tail()
+
+    stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+    first = build.send(stimulus, tx.full_rate)
+    flood_first = build.cycle_of(start, first, tx.full_rate)
+    flood_last = build.cycle_of(end - 1, first, tx.full_rate)
+    for cycle in range(flood_first - STORM_LEAD, flood_last + STORM_TRAIL):
+        vl = cycle % cnt.DATA_VLS
+        if stimulus.peer[cycle] is None:
+            stimulus.report(cycle, vl, limits[vl])
+    return stimulus, {"storm": (flood_first, flood_last + STORM_TRAIL), "cut": CUT_STEP,
+                      "bursts": (build.cycle_of(skips, first, tx.full_rate),
+                                 build.cycle_of(skips_end - 1, first, tx.full_rate)),
+                      "runs": (build.cycle_of(runs, first, tx.full_rate),
+                               build.cycle_of(runs_end - 1, first, tx.full_rate)),
+                      "sent": link.sent}
+
+
 CASES = {
     "workload": workload,
     "enc64": enc64,
@@ -925,4 +1146,6 @@ CASES = {
     "lrhdamage64": lambda: damaged_lrh(tx.ENCODING_64B66B, 1616),
     "timebase": lambda: light(1111),
     "scanexit": lambda: light(1212),
+    "storm": storm,
+    "flood": flood,
 }

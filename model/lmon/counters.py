@@ -64,12 +64,25 @@ def vl_index(vl, data_vls=DATA_VLS):
 class Counters:
     def __init__(self):
         self.values = {(bank, index): 0 for bank in range(BANKS) for index in range(bank_size(bank))}
+        # (line, bank, index, increment) of every update while a trace is kept, where line is the first
+        # stimulus line on which the event can have been seen
+        self.trace = None
+        self.line = 0
 
     def add(self, bank, index, increment=1):
         if increment == 0:
             return
         mask = (1 << bank_width(bank)) - 1
         self.values[(bank, index)] = (self.values[(bank, index)] + increment) & mask
+        if self.trace is not None:
+            self.trace.append((self.line, bank, index, increment))
+
+    def copy(self):
+        twin = Counters()
+        twin.values = dict(self.values)
+        if self.trace is not None:
+            twin.trace = list(self.trace)
+        return twin
 
     def port(self, event, increment=1):
         self.add(event[0], event[1], increment)

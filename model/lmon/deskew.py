@@ -161,7 +161,7 @@ class Deskew:
                     controls.append(record.controls[index])
                     errors.append(record.errors[index])
                     stamps.append(record.stamps[index])
-            self.parser.word(values, controls, errors, max(stamps) + PARSE_LATENCY)
+            self.parser.word(values, controls, errors, max(stamps) + PARSE_LATENCY, min(stamps))
         return None
 
     def _check_step(self, positions, base):

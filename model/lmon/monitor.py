@@ -16,6 +16,8 @@ PEER_SLACK = 40
 class Result:
     def __init__(self, counters, reports, hazards, alignments, words, backlog, peer_queue):
         self.counters = counters
+        # (line, bank, index, increment) of every update, when the run kept a trace
+        self.trace = counters.trace
         self.reports = reports
         self.hazards = hazards
         self.alignments = alignments
@@ -70,7 +72,8 @@ def receive(stimulus, counters):
     return records, resets, backlog
 
 
-def settle_credit(events, stimulus, resets, counters, data_vls, peer_shift):
+def settle_credit(events, lines, stimulus, resets, counters, data_vls, peer_shift):
+    """lines give the first stimulus line of each parser event, for the counters' trace."""
     state = credit.Credit(counters, data_vls)
     timeline = []
     for order, event in enumerate(events):
@@ -81,7 +84,8 @@ def settle_credit(events, stimulus, resets, counters, data_vls, peer_shift):
     for cycle in resets:
         timeline.append((cycle, 0, 0, ("reset",)))
 
-    for _, _, _, event in sorted(timeline, key=lambda item: item[:3]):
+    for _, _, order, event in sorted(timeline, key=lambda item: item[:3]):
+        counters.line = lines[order] if order < len(events) else order - len(events)
         if event[0] == "reset":
             state.reset()
         elif event[0] == "peer":
@@ -94,8 +98,10 @@ def settle_credit(events, stimulus, resets, counters, data_vls, peer_shift):
     return credit.peer_queue(state.reports, counters)
 
 
-def run(stimulus, data_vls=cnt.DATA_VLS):
+def run(stimulus, data_vls=cnt.DATA_VLS, trace=False):
     counters = cnt.Counters()
+    if trace:
+        counters.trace = []
     records, resets, backlog = receive(stimulus, counters)
     packet_parser = parser.Parser(counters, data_vls)
     aligned = deskew.Deskew(records, counters, packet_parser, resets)
@@ -104,9 +110,9 @@ def run(stimulus, data_vls=cnt.DATA_VLS):
     hazards = [hazard for record in records for hazard in record.hazards] + aligned.hazards
     baseline = None
     for shift in (0, -PEER_SLACK, PEER_SLACK):
-        trial = cnt.Counters()
-        trial.values = dict(counters.values)
-        reports, largest = settle_credit(packet_parser.events, stimulus, resets, trial, data_vls, shift)
+        trial = counters.copy()
+        reports, largest = settle_credit(packet_parser.events, packet_parser.lines, stimulus, resets, trial,
+                                         data_vls, shift)
         if baseline is None:
             baseline = (trial, reports, largest)
         elif trial.values != baseline[0].values or reports != baseline[1]:

@@ -16,12 +16,16 @@ class Parser:
         # packet byte of the first code error or control symbol, None while the packet is clean
         self.marked = None
         self.events = []
+        # first stimulus line of the word that ends each event
+        self.lines = []
         self.words = 0
         self.data_ends = 0
 
-    def word(self, values, controls, errors, time):
+    def word(self, values, controls, errors, time, line=None):
+        """line is the first stimulus line that carries a byte of the word, time if not given."""
         self.words += 1
         self.data_ends = 0
+        self.counters.line = time if line is None else line
         for value, control, error in zip(values, controls, errors):
             self._byte(value, control, error, time)
 
@@ -89,6 +93,7 @@ class Parser:
         self.counters.add(cnt.SL_PACKETS, sl)
         self.counters.add(cnt.SL_BYTES, sl, length)
         self.events.append((time, "data", vl, blocks(length)))
+        self.lines.append(self.counters.line)
 
         # then one fault at most: framing, EBP, VCRC, ICRC
         if self.marked is not None or length != 4 * pkt_len + 2 or length < MIN_DATA_LENGTH:
@@ -125,3 +130,4 @@ class Parser:
         vl = body[2] >> 4
         fccl = ((body[2] & 0x0F) << 8) | body[3]
         self.events.append((time, "link", vl, op, fctbs, fccl))
+        self.lines.append(self.counters.line)
