@@ -31,6 +31,12 @@ registers: before the clock tree is built that is the edge at the clock pin, and
 after it the mean arrival of the clock at the domain's registers. The other side
 is then expected to clock its own register at that same instant.
 
+The three functional clocks are supported at their rated frequencies only
+(clk_core 1.0 GHz, clk_fab 250 MHz, clk_ref 156.25 MHz), with any phase between
+them. The 24-cycle stretch of the core reset sets the slowest clk_fab and clk_ref
+that the resets allow, and the wait-state and reload figures hold at the rated
+frequencies.
+
 Every input is driven in constraints by a BUFx4_ASAP7_75t_L and every output
 drives 10 fF. The neighbouring blocks are expected to register or buffer their
 side of each signal right at their pins, and BUFx4 is the mid-strength buffer
@@ -381,7 +387,8 @@ While searching, the commas of each word are taken in bit order. A comma at an
 offset other than the candidate's makes it the new candidate with a count of 1,
 and a comma at the candidate offset raises the count. If any of the four symbols
 at the candidate offset is an invalid code (including a K code other than the
-seven above), the count is cleared. Disparity is not checked while searching.
+seven above), the count is cleared, even in the word that holds the fourth comma,
+and the lane does not lock. Disparity is not checked while searching.
 The lane locks when the count reaches 4, and the first canonical word is the one
 after the word that holds the fourth comma, so the lock word itself is never
 delivered or counted.
@@ -389,13 +396,18 @@ delivered or counted.
 While locked, a comma at another offset is ignored (it will show as a code
 error). A bad-word count is raised by every lane word with a code or disparity
 error and cleared after 16 good words in a row. Lock is lost when the count
-reaches 4, and the search then restarts. The lock offset (0 to 9) is kept, and a
+reaches 4, and the search then restarts. The word that brings the count to 4 is
+still delivered and its errors counted. The lock offset (0 to 9) is kept, and a
 lock at a different offset from the previous lock is a realign.
 
-Running disparity follows the IEEE 802.3 clause 36 sub-block rules, computed from
-the received bits after every symbol, also after an error. The first symbol after
-lock is not checked, and the disparity after it is computed from that symbol
-starting negative.
+Running disparity follows the IEEE 802.3 clause 36 sub-block rules (the 6-bit
+sub-block, then the 4-bit one), computed from the received bits after every
+symbol, also after an error. After lock the disparity is unknown, and no symbol
+is checked for disparity until one fixes it: a symbol that is legal at one entry
+disparity only, or that has a sub-block which ends positive or negative whatever
+the disparity before it. The disparity then follows from that symbol. A neutral
+first symbol (D10.2) sent at RD+, for example, is not counted against the
+receiver.
 
 A symbol with an invalid code gives the byte 0x00 with the control flag clear and
 the error flag set. A symbol with a disparity error gives its decoded byte with
@@ -414,19 +426,21 @@ h = 2'b01, and 2'b00 and 2'b11 are invalid.
 
 The lane locks after 64 valid headers in a row, and the block with the 64th
 header is not delivered. Until then, every invalid header slips the block
-boundary by one bit. While locked, 16 invalid headers within a window of 64
-blocks lose lock, slip one bit and restart the search. The lock position is the
-number of bits taken since the aligner's reset, modulo 66, and a lock at a
-different position from the previous lock is a realign.
+boundary by one bit. While locked, 16 invalid headers within one of the fixed
+windows of 64 blocks counted from the lock, as in clause 49, lose lock, slip one
+bit and restart the search. The lock position is the number of bits taken since
+the aligner's reset, modulo 66, and a lock at a different position from the
+previous lock is a realign.
 
 The 64 payload bits are descrambled in wire order with the self-synchronising
-polynomial x^58 + x^39 + 1, so out[i] = in[i] ^ s[i-39] ^ s[i-58], where s is the
-received payload stream without headers. Payload byte j is bits 8j+7:8j, byte 0
-first. Every byte of a data block is data. In a control block, each byte equal
-to one of the seven control values above is a control symbol and every other
-byte is data. A control block that holds no control value is a block error, and
-both of its canonical words are flagged as code errors on all bytes. A block
-with an invalid header is flagged the same way.
+polynomial x^58 + x^39 + 1, so out[i] = in[i] ^ s[i-39] ^ s[i-58], where s is
+the payload of every received block, invalid headers included, without the
+headers. Payload byte j is bits 8j+7:8j, byte 0 first. Every byte of a data
+block is data. In a control block, each byte equal to one of the seven control
+values above is a control symbol and every other byte is data. A control block
+that holds no control value is a block error, and both of its canonical words
+are flagged as code errors on all bytes. A block with an invalid header is
+flagged the same way.
 
 Note that this makes a line rule of the monitor: the sender must never place a
 data byte equal to a control value in a control block. Each block gives two
@@ -464,27 +478,52 @@ at any byte of a lane word.
 
 An ordered set is classified from the COM and the three bytes after it. The lane
 number must equal the lane it arrives on (0 to 3), and any other COM sequence is
-an unknown ordered set.
+an unknown ordered set. A COM whose next three bytes arrive after its lane has
+lost lock is not classified.
 
-Each lane's canonical words are written into its own 128-word FIFO, and each lane
-keeps the position (word and byte) of its latest SKIP, TS1 or TS2 start. Unknown
-ordered sets are not used. While unaligned, a start is usable for ten canonical
-words after it was written, and alignment is gained in the first cycle in which
+Each lane's canonical words are written into its own 128-word FIFO. A SKIP, TS1
+or TS2 is a start unless it directly follows an ordered set of its own kind on
+that lane, that is, unless its COM comes 4 bytes (SKIP) or 16 bytes (TS1, TS2)
+after the COM of a set of the same kind with no other COM between. In a run of
+identical sets only the first is a start, such as the first TS1 and the first
+TS2 of link training, so every lane is aligned on the same set however many sets
+of the run the skew spans. Unknown ordered sets are never starts, but they do
+end a run. A start is recorded when the word after its COM is written, and each
+lane keeps the position (word and byte) of its latest start.
+
+While unaligned, a start is usable while the word that holds its COM is among
+the lane's 14 newest words, and alignment is gained in the first cycle in which
 all four lanes hold a usable start. Each read pointer is then placed on its
-lane's COM and reading starts. The lanes may therefore be skewed by up to ten
-canonical words (40 bytes). Alignment, a lock change or an overflow clears the
-recorded starts, so a new alignment needs new ordered sets on all four lanes.
+lane's COM and reading starts. The lanes may be skewed by up to ten canonical
+words (40 bytes) in either encoding, at any bit and byte offset, because the
+start of the earliest lane is then at most 12 words old when the latest lane
+records its own, and the 64b/66b word buffer adds up to two words of block
+phase. Starts on one lane must follow each other by at least the skew plus 15
+words, or the latest lane's previous start can still be usable when the earliest
+lane records its start, and the two are paired.
+
+Losing alignment, for any cause, a lock change or an overflow clears the
+recorded starts, so a new alignment needs new starts on all four lanes. A lock
+change on any lane clears the starts of all four lanes. When a lane locks, the
+clear comes at least one cycle before the lane writes its first canonical word,
+and every start recorded after the clear stands. When a lane loses lock, the
+clear comes two cycles after its last canonical word is written, and a start
+recorded on another lane up to then is lost. The lane whose lock changed also
+forgets its last ordered set, so its first set after lock is a start, while the
+other lanes keep theirs.
 
 While aligned, one word per lane is read per cycle, and two cycles make one
 256-bit deskewed word in which byte 4j+k is the j-th byte of lane k. A deskewed
 word therefore starts at an ordered set when alignment is gained.
 
-While aligned, every ordered set must start at the same byte on all four lanes.
-When the four lanes do not agree, a lane that differs from a pattern shared by
-the other three is out of step, and if no three lanes agree every lane is.
-Alignment is dropped on any lane's change of lock, on a FIFO or word-buffer
-overflow, and on an out-of-step ordered set. While unaligned nothing is parsed, and a packet that was open is counted
-once as a framing error.
+While aligned, every ordered set must start at the same byte on all four lanes,
+compared by the positions of COMs without the error flag. When the four lanes do
+not agree, a lane that differs from a pattern shared by the other three is out
+of step, and if no three lanes agree every lane is. Alignment is dropped on any
+lane's change of lock, on a FIFO or word-buffer overflow, and on an out-of-step
+ordered set. While unaligned nothing is parsed, and words not yet read when
+alignment drops are discarded. A packet that was open is counted once as a
+framing error.
 
 Packets
 -------
@@ -676,6 +715,8 @@ Each of the following counts one port-wide framing error:
 - a data packet whose length is not 4*PktLen + 2 or is below 26 bytes,
 - a third or later data-packet end in one deskewed word,
 - a link packet that is not exactly eight bytes or has an Op other than 0 and 1,
+- a link packet whose SLP is not at a byte that is a multiple of 4 (counted at
+  its end, with no report and no credit change),
 - a packet aborted by lost alignment,
 - a packet with a code-error byte inside it (counted once, at its end).
 
@@ -737,9 +778,9 @@ consecutive clk_core cycles. The longest run of valid cycles it allows is 33, an
 the 4x line rate of 25.78125 Gb/s uses 64.5% of cycles.
 
 A 16-word buffer is placed in front of each FIFO write port. In each cycle, one
-word leaves the buffer for the FIFO if any is waiting, and the two words of a
-block completed in that cycle enter together. A block that finds 16 words waiting
-at the start of the cycle is dropped whole.
+word leaves the buffer for the FIFO if one was waiting at the start of the
+cycle, and the two words of a block completed in that cycle enter together. A
+block that finds 16 words waiting at the start of the cycle is dropped whole.
 
 We size the buffer from the backlog, which is the words made in an interval less
 the cycles in it. Over any interval of n cycles with v valid cycles, at most
@@ -751,7 +792,9 @@ has 7 words of margin at the limit.
 
 Input beyond the limit fills the buffer by about 1.2 words for every 40 cycles
 per extra valid cycle. Each dropped block is counted, the lanes lose alignment
-and realign on the next ordered sets, and no other counter is disturbed.
+and realign on the next ordered sets, and no other counter is disturbed. How
+often alignment is lost and gained there depends on the block phase and is not
+specified.
 
 The block accepts one deskewed word every two cycles (16 bytes per ns), above the
 4x line rate in both encodings, and every counter bank takes one update per cycle.
@@ -811,8 +854,8 @@ The VL index of a packet is its VL when VL < ``DATA_VLS``, 15 for VL15, and 14 f
 every other VL (the shared entry). With ``DATA_VLS`` = 15, index 14 is VL 14
 itself. With the default of 4, VL indices 4 to 13 never move.
 
-Error kinds in bank 13 are 0 VCRC, 1 ICRC, 2 FCTBS and 3 FCCL. Kinds 2 and 3 never
-move on index 14 or 15, since credit is not checked there.
+Error kinds in bank 13 are 0 VCRC, 1 ICRC, 2 FCTBS and 3 FCCL. Kinds 2 and 3
+never move on index 15, nor on index 14 unless ``DATA_VLS`` is 15.
 
 .. list-table:: Lane bank A (banks 0 to 3)
    :header-rows: 1
@@ -927,21 +970,24 @@ carry on while counting is disabled.
      - A\ :sub:`k`\ [3] + 1, and bank 4 [12] + 1 if aligned
    * - 64b/66b block dropped by the word buffer
      - A\ :sub:`k`\ [7] + 1, and bank 4 [15] + 1 for the cycle
-   * - TS1, TS2, SKIP, unknown ordered set
+   * - TS1, TS2, SKIP, unknown ordered set on a locked lane, aligned or not
      - B\ :sub:`k`\ [0], [1], [2] or [3] + 1
    * - ordered set out of step
      - B\ :sub:`k`\ [4] + 1 on each lane out of step, and bank 4 [12] + 1
        once
-   * - word lost by the deskew FIFO (a write with 128 words unread)
+   * - word lost by the deskew FIFO (a write while aligned with 128 words
+       unread; no overflow is counted while unaligned)
      - B\ :sub:`k`\ [5] + 1, and bank 4 [15] + 1 for the cycle
    * - alignment gained
      - bank 4 [13] + 1
-   * - ENCODING changed by a CONFIG write
+   * - ENCODING changed by a CONFIG write, counted only if that write leaves
+       MONITOR_ENABLE at 1
      - bank 4 [14] + 1
    * - data packet end (EGP or EBP) with L of at least 8 and no code-error
        byte or control symbol in bytes 0 to 7, whatever its other faults
      - bank 8 [v] + 1, bank 9 [v] + L, bank 10 [v] + ceil(L/64),
-       bank 11 [s] + 1, bank 12 [s] + L, then at most one fault below
+       bank 11 [s] + 1, bank 12 [s] + L, then at most one of framing, EBP,
+       VCRC and ICRC, and the FCCL check of `Credit`_ whatever those faults
    * - data packet end with L below 8, or with a code-error byte or a control
        symbol in bytes 0 to 7
      - bank 0 [12] + 1 (its framing error) and nothing else
@@ -1152,7 +1198,8 @@ Wait states
 
 A counter read takes at most 4 + ceil((N + 7)/4) clk_fab wait states, where N is
 the number of clk_core cycles the bank takes from the request to the data. An
-idle bank gives 6 wait states. A SNAP_COUNT read takes 5 to 6, a COMMAND write 6
+idle bank gives 6 or 7 wait states, depending on the phase of clk_fab against
+clk_core. A SNAP_COUNT read takes 5 to 6, a COMMAND write 6
 to 8 plus any drain of old updates before a snapshot, and a second CONFIG write
 right after a first one 5 to 6. These figures come from the control unit's own
 simulation over several clock ratios. We plan on 16 wait states for every
@@ -1205,7 +1252,7 @@ old entries drain at one per cycle while new entries appear at no more than the
 11/7 updates per cycle of both inputs together, so the queue holds at most
 K + 1 + 4K/11 entries. That is within 21 for a storm that moves 14 counters or
 fewer. A storm that moves more of them while a snapshot is taken can overflow
-the queue and lose an update, as in release 1.3. Bank 13's overflow pulse shows
+the queue and lose an update. Bank 13's overflow pulse shows
 it to the testbench, and no register shows it.
 
 
@@ -1214,10 +1261,10 @@ Peer exchange
 
 Each good flow-control packet on a tracked VL raises one report on ``peer_out``,
 a single cycle with ``peer_out_valid`` 1 and its VL and FCCL. Reports leave in
-the order of their packets, at most one per cycle, from a 16-entry queue. When
-the queue is full the report is dropped and counted (bank 0 index 15).
-``peer_out_vl`` and ``peer_out_fccl`` carry no meaning while ``peer_out_valid``
-is 0.
+the order of their packets, at most one per cycle, from a 16-entry queue. A
+report that finds 16 reports queued at the start of its cycle is dropped and
+counted (bank 0 index 15), even if one leaves in that cycle. ``peer_out_vl`` and
+``peer_out_fccl`` carry no meaning while ``peer_out_valid`` is 0.
 
 ``peer_in`` is registered on entry. A report with ``peer_in_valid`` 1 is taken in
 every cycle, and a report on a VL at or above ``DATA_VLS`` is ignored.
@@ -1297,7 +1344,9 @@ distribute it.
      - taken once the core has taken CONFIG
    * - AHB core side
      - ERROR from about two clk_fab cycles after the reset starts, and for a
-       transfer in flight
+       transfer in flight, except one whose answer the core had already sent,
+       which completes OKAY with that answer up to 4 clk_fab cycles into the
+       reset
      - ERROR until STATUS[5] is 0
 
 The core reset clears every counter (both copies read zero), SNAP_COUNT, lock,
@@ -1322,15 +1371,16 @@ the first edge that samples it high, a transfer on the bus is taken.
 
 A fab reset alone does not disturb the core or the time base. Monitoring and
 counting go on, the core keeps its configuration, and a counter read in flight
-is dropped on the fab side without hanging the core side. After release the slave
-reloads its copy of CONFIG from the core and its copy of EPOCH from the time
-base, and the time base sends its last time stamp again (EPOCH_TIME reads 0
-until it arrives). A CONFIG
-or EPOCH access in that window, including one in the first cycle after release,
-waits with ``ahb_hreadyout`` low until that register's reload is done, and then
-completes normally. Core-side accesses wait for the CONFIG reload in the same
-way. The reload took 13 to 14 clk_fab cycles in the control unit's simulation. A domain that is itself in reset is not read back, and the default value
-stands and is transferred at its release.
+is dropped on the fab side without hanging the core side. After release the
+slave reloads its copy of CONFIG from the core and its copy of EPOCH from the
+time base, and the time base sends its last time stamp again (EPOCH_TIME reads 0
+until it arrives). A CONFIG or EPOCH access in that window, including one in the
+first cycle after release, waits with ``ahb_hreadyout`` low until that
+register's reload is done, and then completes normally. Core-side accesses wait
+for the CONFIG reload in the same way. At the rated clocks the CONFIG reload
+took 13 to 14 clk_fab cycles, and the EPOCH reload, which crosses from clk_ref,
+19 to 22. A domain that is itself in reset is not read back, and the default
+value stands and is transferred at its release.
 
 A COMMAND write whose transfer was ended by a fab reset may or may not be carried
 out, and is never carried out twice.
@@ -1396,7 +1446,9 @@ Requests that meet
        snapshot, so it returns the final snapshot value.
    * - AHB access during and right after a core reset
      - Core-side accesses get ERROR, including one in flight when the reset
-       starts, until STATUS[5] is 0. The first access after that is served
+       starts, until STATUS[5] is 0, except one whose answer the core had
+       already sent, which completes OKAY with that answer up to 4 clk_fab
+       cycles into the reset. The first access after that is served
        normally. Configuration registers are served throughout.
    * - AHB access during and right after a fab reset
      - None is accepted in reset. A transfer in the first cycle after release is
