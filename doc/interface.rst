@@ -405,9 +405,9 @@ sub-block, then the 4-bit one), computed from the received bits after every
 symbol, also after an error. After lock the disparity is unknown, and no symbol
 is checked for disparity until one fixes it: a symbol that is legal at one entry
 disparity only, or that has a sub-block which ends positive or negative whatever
-the disparity before it. The disparity then follows from that symbol. A neutral
-first symbol (D10.2) sent at RD+, for example, is not counted against the
-receiver.
+the disparity before it. The disparity then follows from that symbol, which is
+not checked itself. A neutral first symbol (D10.2) sent at RD+, for example, is
+not counted against the receiver.
 
 A symbol with an invalid code gives the byte 0x00 with the control flag clear and
 the error flag set. A symbol with a disparity error gives its decoded byte with
@@ -478,52 +478,54 @@ at any byte of a lane word.
 
 An ordered set is classified from the COM and the three bytes after it. The lane
 number must equal the lane it arrives on (0 to 3), and any other COM sequence is
-an unknown ordered set. A COM whose next three bytes arrive after its lane has
-lost lock is not classified.
+an unknown ordered set. A COM in a lane's last canonical word before it loses
+lock is not classified.
 
 Each lane's canonical words are written into its own 128-word FIFO. A SKIP, TS1
-or TS2 is a start unless it directly follows an ordered set of its own kind on
-that lane, that is, unless its COM comes 4 bytes (SKIP) or 16 bytes (TS1, TS2)
-after the COM of a set of the same kind with no other COM between. In a run of
-identical sets only the first is a start, such as the first TS1 and the first
-TS2 of link training, so every lane is aligned on the same set however many sets
-of the run the skew spans. Unknown ordered sets are never starts, but they do
-end a run. A start is recorded when the word after its COM is written, and each
-lane keeps the position (word and byte) of its latest start.
+or TS2 is a start unless a set of its own kind, or a byte with the error flag,
+lies within the set's length before its COM (4 bytes for a SKIP, 16 for a TS1 or
+TS2). In a run of identical sets only the first is therefore a start, such as
+the first TS1 and the first TS2 of link training, and a damaged set does not
+make the next one a start. Unknown ordered sets are never starts, and one that
+lies between two sets of a kind ends their run. A start is recorded when the
+word after its COM is written, and each lane keeps the position (word and byte)
+of its latest start of each kind.
 
-While unaligned, a start is usable while the word that holds its COM is among
-the lane's 14 newest words, and alignment is gained in the first cycle in which
-all four lanes hold a usable start. Each read pointer is then placed on its
-lane's COM and reading starts. The lanes may be skewed by up to ten canonical
-words (40 bytes) in either encoding, at any bit and byte offset, because the
-start of the earliest lane is then at most 12 words old when the latest lane
-records its own, and the 64b/66b word buffer adds up to two words of block
-phase. Starts on one lane must follow each other by at least the skew plus 15
-words, or the latest lane's previous start can still be usable when the earliest
-lane records its start, and the two are paired.
+While unaligned, a start is usable from the cycle after it is recorded, as long
+as the word that holds its COM is among the lane's 14 newest words. Alignment is
+gained in the first cycle in which all four lanes hold a usable start of one
+kind (a SKIP ahead of a TS1 ahead of a TS2, when several kinds qualify). Each
+read pointer is then placed on its lane's COM of that kind and reading starts.
+With the same valid pattern on the four lanes, this covers a skew of ten
+canonical words (40 bytes) at any bit and byte offset in either encoding,
+because the earliest lane's start is then at most 12 words old when the latest
+lane records its own, and the 64b/66b word buffer adds up to two words of block
+phase. With different valid patterns the difference in words written between the
+lanes counts against the same window. Starts of one kind on a lane must follow
+each other by at least the skew plus 15 words, or the latest lane's previous
+start can still be usable when the earliest lane records its next one, and the
+two are paired.
 
-Losing alignment, for any cause, a lock change or an overflow clears the
-recorded starts, so a new alignment needs new starts on all four lanes. A lock
-change on any lane clears the starts of all four lanes. When a lane locks, the
-clear comes at least one cycle before the lane writes its first canonical word,
-and every start recorded after the clear stands. When a lane loses lock, the
-clear comes two cycles after its last canonical word is written, and a start
-recorded on another lane up to then is lost. The lane whose lock changed also
-forgets its last ordered set, so its first set after lock is a start, while the
-other lanes keep theirs.
+Losing alignment, for any cause, and an overflow (a word-buffer drop at any
+time, or a FIFO overflow while aligned) clear the recorded starts of all four
+lanes, so a new alignment needs new starts on every lane. A lock change on a
+lane clears that lane's own starts and its last ordered set, so its first set
+after lock is a start, and the other lanes keep theirs. A start recorded in the
+cycle of a clear is cleared with it.
 
-While aligned, one word per lane is read per cycle, and two cycles make one
-256-bit deskewed word in which byte 4j+k is the j-th byte of lane k. A deskewed
-word therefore starts at an ordered set when alignment is gained.
+While aligned, one word per lane is read in each cycle in which every lane's
+FIFO holds an unread word, and two reads make one 256-bit deskewed word in which
+byte 4j+k is the j-th byte of lane k. A deskewed word therefore starts at an
+ordered set when alignment is gained.
 
 While aligned, every ordered set must start at the same byte on all four lanes,
-compared by the positions of COMs without the error flag. When the four lanes do
-not agree, a lane that differs from a pattern shared by the other three is out
-of step, and if no three lanes agree every lane is. Alignment is dropped on any
-lane's change of lock, on a FIFO or word-buffer overflow, and on an out-of-step
-ordered set. While unaligned nothing is parsed, and words not yet read when
-alignment drops are discarded. A packet that was open is counted once as a
-framing error.
+compared by the positions of COMs without the error flag, so a lane whose COM
+carries the flag is out of step. When the four lanes do not agree, a lane that
+differs from a pattern shared by the other three is out of step, and if no three
+lanes agree every lane is. Alignment is dropped on any lane's change of lock, on
+a FIFO or word-buffer overflow, and on an out-of-step ordered set. While
+unaligned nothing is parsed, and words not yet read when alignment drops are
+discarded. A packet that was open is counted once as a framing error.
 
 Packets
 -------

@@ -134,15 +134,17 @@ Deskew
 Each lane's canonical words enter the lane's 128x64 FIFO at up to one word per
 cycle. Ordered sets are found and classified on the write side, per lane, once
 the word after the COM has arrived, and are counted in bank B. Each lane records
-its latest SKIP, TS1 or TS2 start, where a set that directly follows one of its
-own kind is no start, so that a run of training sets gives one start per lane.
-Alignment places the four read pointers, with byte offsets, on those starts once
-all four are within the last 14 words of their lanes, which covers a skew of ten
-canonical words. While aligned, one word per lane is read and byte-shifted per
-cycle, and two cycles make one 256-bit word (32 bytes, 32 control flags, 32
-error flags) with the InfiniBand 4x byte striping. Alignment is dropped on a
-change of lock, an overflow or an out-of-step ordered set, and the parser then
-gets an abort.
+its latest SKIP, TS1 and TS2 start. A set is no start when a set of its own kind
+or a flagged byte lies within its length before it, so a run of training sets
+gives one start per lane, also after a bit error in the run. Alignment places
+the four read pointers, with byte offsets, on the starts of one kind once all
+four lanes hold one within their last 14 words, which covers a skew of ten
+canonical words. Pairing by kind keeps a SKIP next to a training set from
+pairing with it on a skewed lane. While aligned, one word per lane is read and
+byte-shifted per cycle, and two cycles make one 256-bit word (32 bytes, 32
+control flags, 32 error flags) with the InfiniBand 4x byte striping. Alignment
+is dropped on a change of lock, an overflow or an out-of-step ordered set, and
+the parser then gets an abort.
 
 Parser and CRC
 --------------

@@ -1,7 +1,7 @@
-// Lane deskew. Every lane writes its canonical words into its own FIFO and records its latest SKIP or TS
-// start (the first of a run of identical sets); when all four lanes hold a start within their last fourteen
-// words, each read pointer is set at its lane's COM (word and byte) and the four FIFOs are read in lock
-// step, one word per lane per cycle, two reads making one 256-bit word. Ordered sets must then start at the
+// Lane deskew. Every lane writes its canonical words into its own FIFO and records its latest SKIP, TS1 and
+// TS2 start (the first of a run of identical sets); when all four lanes hold a start of one kind within
+// their last fourteen words, each read pointer is set at its lane's COM (word and byte) and the four FIFOs
+// are read in lock step, one word per lane per cycle, two reads making one 256-bit word. Ordered sets must then start at the
 // same byte on every lane, or alignment is dropped. This unit also times the hold after an encoding change
 // for the lanes, itself and the parser.
 module lmon_deskew (
@@ -79,10 +79,10 @@ module lmon_deskew (
   logic [3:0][7:0]  write_count;
   logic [3:0]       writing;
   logic [3:0]       lock_change;
-  logic [3:0]       start_usable;
-  logic [3:0][7:0]  start_index;
-  logic [3:0][1:0]  start_byte;
-  logic             clear_start;
+  logic [3:0][2:0]      start_usable;
+  logic [3:0][2:0][7:0] start_index;
+  logic [3:0][2:0][1:0] start_byte;
+  logic                 clear_start;
 
   for (genvar lane = 0; lane < 4; lane++) begin : lanes
     lmon_deskew_lane #(
@@ -130,10 +130,19 @@ module lmon_deskew (
     end
   end
 
-  // Alignment start
-  logic gain;
+  // Alignment start, on the first kind whose start all four lanes hold
+  logic [2:0] kind_ready;
+  logic [1:0] gain_kind;
+  logic       gain;
 
-  assign gain = !aligned && (&start_usable);
+  always_comb begin
+    for (int kind = 0; kind < 3; kind++) begin
+      kind_ready[kind] = start_usable[0][kind] && start_usable[1][kind] && start_usable[2][kind] && start_usable[3][kind];
+    end
+  end
+
+  assign gain_kind = kind_ready[0] ? 2'd0 : kind_ready[1] ? 2'd1 : 2'd2;
+  assign gain = !aligned && (|kind_ready);
 
   // Read control, in lock step while every lane has an unread word
   logic       available;
@@ -154,8 +163,8 @@ module lmon_deskew (
   always_ff @(posedge clk) begin
     if (gain) begin
       for (int lane = 0; lane < 4; lane++) begin
-        read_index[lane] <= start_index[lane];
-        byte_offset[lane] <= start_byte[lane];
+        read_index[lane] <= start_index[lane][gain_kind];
+        byte_offset[lane] <= start_byte[lane][gain_kind];
       end
     end else if (available) begin
       for (int lane = 0; lane < 4; lane++) begin
@@ -242,7 +251,7 @@ module lmon_deskew (
   assign lock_moved = |lock_change;
   assign overflowed = (|fifo_overflow) || (|lane_overflow);
   assign drop = aligned && (lock_moved || overflowed || mismatch);
-  assign clear_start = drop || overflowed || lock_moved;
+  assign clear_start = drop || overflowed;
 
   always_ff @(posedge clk) begin
     if (deskew_rst) begin

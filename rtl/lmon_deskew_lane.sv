@@ -1,7 +1,8 @@
-// Write side of one deskew lane: the lane's FIFO, ordered-set classification and the most recent ordered-set
-// start that alignment can use. An ordered set is classified when the word after its COM has arrived, so the
-// three bytes after the COM are always at hand. A SKIP, TS1 or TS2 is a start unless it directly follows an
-// ordered set of its own kind on this lane, so that in a run of identical sets only the first is a start.
+// Write side of one deskew lane: the lane's FIFO, ordered-set classification and the most recent start of
+// each kind (SKIP, TS1, TS2) that alignment can use. An ordered set is classified when the word after its COM
+// has arrived, so the three bytes after the COM are always at hand. A set is a start unless a set of its own
+// kind or a byte with the error flag lies within its length before its COM, so that in a run of identical
+// sets only the first is a start, and a damaged set does not make the next one a start.
 module lmon_deskew_lane #(
   parameter logic [7:0] LANE = 8'd0
 ) (
@@ -21,9 +22,9 @@ module lmon_deskew_lane #(
   output logic [7:0]  write_count,
   output logic        writing,
   output logic        lock_change,
-  output logic        start_usable,
-  output logic [7:0]  start_index,
-  output logic [1:0]  start_byte,
+  output logic [2:0]       start_usable,
+  output logic [2:0][7:0]  start_index,
+  output logic [2:0][1:0]  start_byte,
 
   output logic        os_upd_valid,
   output logic [3:0]  os_upd_index,
@@ -94,6 +95,7 @@ module lmon_deskew_lane #(
   logic [7:0][7:0] byte_value;
   logic [7:0]      byte_control;
   logic [3:0]      byte_error;
+  logic [3:0]      byte_flagged;
 
   always_comb begin
     for (int position = 0; position < 4; position++) begin
@@ -102,6 +104,7 @@ module lmon_deskew_lane #(
       byte_control[position] = previous[32 + position];
       byte_control[position + 4] = word[32 + position];
       byte_error[position] = previous[36 + position];
+      byte_flagged[position] = previous_valid && previous[36 + position];
     end
   end
 
@@ -135,9 +138,10 @@ module lmon_deskew_lane #(
     end
   end
 
-  // The last ordered set classified on this lane, of any kind, by its COM's byte position in the lane's
-  // stream. It is forgotten at this lane's lock change, like the previous word, and once six words have
-  // been written after it, since a set of its own kind directly after it would have come by then.
+  // The last ordered set classified on this lane, of any kind, and the last byte with the error flag
+  // before the previous word, each by its byte position in the lane's stream. Both are forgotten at this
+  // lane's lock change, like the previous word, and once six words have been written after them, since a
+  // set within 16 bytes would have come by then.
   localparam logic [1:0] KIND_SKIP = 2'd0;
   localparam logic [1:0] KIND_TS1 = 2'd1;
   localparam logic [1:0] KIND_TS2 = 2'd2;
@@ -147,27 +151,40 @@ module lmon_deskew_lane #(
   logic [2:0] last_age;
   logic [1:0] last_kind;
   logic [9:0] last_position;
+  logic       error_valid;
+  logic [2:0] error_age;
+  logic [9:0] error_position;
   logic [9:0] here_base;
   logic [3:0] starting;
+  logic [3:0][1:0] starting_kind;
   logic [1:0] newest_kind;
   logic [1:0] newest_byte;
+  logic [1:0] flagged_byte;
 
   assign here_base = {write_count - 8'd1, 2'd0};
 
   always_comb begin
     newest_kind = KIND_UNKNOWN;
     newest_byte = 2'd0;
+    flagged_byte = 2'd0;
     for (int position = 0; position < 4; position++) begin
       logic [1:0] kind;
       logic [9:0] length;
-      logic       follows;
+      logic       own_kind_before;
+      logic       error_before;
       kind = skip[position] ? KIND_SKIP : training_one[position] ? KIND_TS1 : training_two[position] ? KIND_TS2 : KIND_UNKNOWN;
       length = skip[position] ? 10'd4 : 10'd16;
-      follows = last_valid && (last_age < 3'd6) && (last_kind == kind) && ((here_base + 10'(position) - last_position) == length);
-      starting[position] = (skip[position] || training_one[position] || training_two[position]) && !follows;
+      own_kind_before = last_valid && (last_age < 3'd6) && (last_kind == kind) && ((here_base + 10'(position) - last_position) <= length);
+      error_before = (|(byte_flagged & ((4'd1 << position) - 4'd1))) ||
+                     (error_valid && (error_age < 3'd6) && ((here_base + 10'(position) - error_position) <= length));
+      starting[position] = (skip[position] || training_one[position] || training_two[position]) && !own_kind_before && !error_before;
+      starting_kind[position] = kind;
       if (comma[position]) begin
         newest_kind = kind;
         newest_byte = 2'(position);
+      end
+      if (byte_flagged[position]) begin
+        flagged_byte = 2'(position);
       end
     end
   end
@@ -175,8 +192,14 @@ module lmon_deskew_lane #(
   always_ff @(posedge clk) begin
     if (rst || lock_change) begin
       last_valid <= 1'b0;
-    end else if (|comma) begin
-      last_valid <= 1'b1;
+      error_valid <= 1'b0;
+    end else begin
+      if (|comma) begin
+        last_valid <= 1'b1;
+      end
+      if (word_valid && (|byte_flagged)) begin
+        error_valid <= 1'b1;
+      end
     end
   end
 
@@ -186,6 +209,11 @@ module lmon_deskew_lane #(
     end else if (word_valid && last_age != 3'd7) begin
       last_age <= last_age + 3'd1;
     end
+    if (word_valid && (|byte_flagged)) begin
+      error_age <= '0;
+    end else if (word_valid && error_age != 3'd7) begin
+      error_age <= error_age + 3'd1;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -193,36 +221,48 @@ module lmon_deskew_lane #(
       last_kind <= newest_kind;
       last_position <= here_base + 10'(newest_byte);
     end
+    if (word_valid && (|byte_flagged)) begin
+      error_position <= here_base + 10'(flagged_byte);
+    end
   end
 
-  // Most recent start in this lane. Its age counts the lane's words from the one holding the COM, and the
+  // Most recent start of each kind. Its age counts the lane's words from the one holding the COM, and the
   // start is usable while that word is among the newest fourteen, which covers a skew of ten canonical words
-  // with the word buffer's block phase in 64b/66b.
-  logic       start_valid;
-  logic [3:0] start_age;
+  // with the word buffer's block phase in 64b/66b. A lock change on this lane clears its own starts only.
+  for (genvar kind = 0; kind < 3; kind++) begin : starts
+    logic [3:0] found;
+    logic       start_valid;
+    logic [3:0] start_age;
 
-  assign start_usable = start_valid && (start_age <= 4'd14);
-
-  always_ff @(posedge clk) begin
-    if (|starting) begin
-      start_age <= 4'd2;
-    end else if (word_valid && start_age != 4'd15) begin
-      start_age <= start_age + 4'd1;
+    always_comb begin
+      for (int position = 0; position < 4; position++) begin
+        found[position] = starting[position] && (starting_kind[position] == 2'(kind));
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (rst || clear_start || lock_change) begin
-      start_valid <= 1'b0;
-    end else if (|starting) begin
-      start_valid <= 1'b1;
+    assign start_usable[kind] = start_valid && (start_age <= 4'd14);
+
+    always_ff @(posedge clk) begin
+      if (|found) begin
+        start_age <= 4'd2;
+      end else if (word_valid && start_age != 4'd15) begin
+        start_age <= start_age + 4'd1;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (|starting) begin
-      start_index <= write_count - 8'd1;
-      start_byte <= starting[3] ? 2'd3 : starting[2] ? 2'd2 : starting[1] ? 2'd1 : 2'd0;
+    always_ff @(posedge clk) begin
+      if (rst || clear_start || lock_change) begin
+        start_valid <= 1'b0;
+      end else if (|found) begin
+        start_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|found) begin
+        start_index[kind] <= write_count - 8'd1;
+        start_byte[kind] <= found[3] ? 2'd3 : found[2] ? 2'd2 : found[1] ? 2'd1 : 2'd0;
+      end
     end
   end
 
