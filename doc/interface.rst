@@ -1483,6 +1483,19 @@ Requests that meet
      - The third and any later data-packet end in the word each count one
        framing error, and those packets are not counted in banks 8 to 12 nor
        in credit.
+   * - Peer report against a data-packet end on the same VL
+     - The packet is checked against the FCCL of the last report sampled on
+       ``peer_in`` at least two clk_core cycles before the check. Counted from
+       the edge that samples the lane word carrying the packet's EGP on the
+       latest lane, a report sampled up to 19 cycles later is used (20 in
+       8b/10b), one sampled 28 or more cycles later is not (22 in 8b/10b), and
+       between them the order is free.
+   * - MONITOR_ENABLE against traffic
+     - A new MONITOR_ENABLE also applies to events still in the pipeline when
+       the core takes it. Whether an event is counted is free for lane events
+       sampled on ``pcs_data`` up to 7 cycles before the take, and for packet
+       and credit events sampled on the latest lane up to 32 cycles before it.
+       The counters of one packet can then be decided differently.
    * - Flow-control burst
      - Up to four link packets in one word are all checked, in wire order with
        any data-packet end in the same word. Every bad LPCRC, FCTBS error and
