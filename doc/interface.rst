@@ -502,9 +502,11 @@ because the earliest lane's start is then at most 12 words old when the latest
 lane records its own, and the 64b/66b word buffer adds up to two words of block
 phase. With different valid patterns the difference in words written between the
 lanes counts against the same window. Starts of one kind on a lane must follow
-each other by at least the skew plus 15 words, or the latest lane's previous
-start can still be usable when the earliest lane records its next one, and the
-two are paired.
+each other by more than the skew, or the earliest lane replaces its start before
+the latest lane records the matching one. When a clear falls between the
+earliest and the latest lane's starts of one set, the latest lane's start is
+paired with the earliest lane's next one unless starts of that kind are more
+than the skew plus 12 words apart (plus 14 in 64b/66b).
 
 Losing alignment, for any cause, and an overflow (a word-buffer drop at any
 time, or a FIFO overflow while aligned) clear the recorded starts of all four

@@ -8,6 +8,7 @@ from lmon import code8b10b
 from lmon import counters as cnt
 from lmon import crc
 from lmon import credit
+from lmon import deskew
 from lmon import monitor
 from lmon import packets as pk
 from lmon import parser
@@ -118,6 +119,42 @@ class Align8b10bTest(unittest.TestCase):
         bits, rd = encode_bytes(IDLE_WORD + SKIP_WORD * 4 + IDLE_WORD + [(0x9C, True)] + [(0, False)] * 7, -1)
         self.feed(bits)
         self.assertEqual(self.counters.get(1, cnt.CODE_VIOLATION), 1)
+
+
+    def lock(self):
+        """Locks the lane and returns the sender's disparity after the lock word."""
+        bits, rd = encode_bytes(IDLE_WORD + SKIP_WORD * 4, -1)
+        self.feed(bits)
+        return rd
+
+    def test_flipped_h_bit_costs_one_disparity_error(self):
+        rd = self.lock()
+        idle, rd = encode_bytes(IDLE_WORD * 2, rd)
+        symbol, after = code8b10b.encode(0, False, rd)
+        flipped = symbol[:tx.BIT_H] + ("1" if symbol[tx.BIT_H] == "0" else "0") + symbol[tx.BIT_H + 1:]
+        tail, _ = encode_bytes([(0, False)] * 3 + IDLE_WORD * 20, after)
+        self.feed(idle + flipped + tail)
+        self.assertEqual(self.counters.get(1, cnt.DISPARITY_ERROR), 1)
+        self.assertEqual(self.counters.get(1, cnt.CODE_VIOLATION), 0)
+        self.assertTrue(self.lane.locked)
+
+    def test_unbalanced_invalid_code_costs_one_violation(self):
+        rd = self.lock()
+        idle, rd = encode_bytes(IDLE_WORD * 2, rd)
+        _, after = code8b10b.encode(0, False, rd)
+        tail, _ = encode_bytes([(0, False)] * 3 + IDLE_WORD * 20, after)
+        self.feed(idle + tx.UNBALANCED_INVALID[rd] + tail)
+        self.assertEqual(self.counters.get(1, cnt.CODE_VIOLATION), 1)
+        self.assertEqual(self.counters.get(1, cnt.DISPARITY_ERROR), 0)
+
+    def test_neutral_first_symbols_are_not_checked(self):
+        # D10.2 is legal at both disparities and ends where it began, so the disparity
+        # stays unknown until D0.0 at RD+ fixes it, with no error counted
+        self.lock()
+        neutral, rd = encode_bytes([(0x4A, False)] * 4, 1)
+        tail, _ = encode_bytes(IDLE_WORD * 4, rd)
+        self.feed(neutral + tail)
+        self.assertEqual(self.counters.get(1, cnt.DISPARITY_ERROR), 0)
 
 
 class Align64b66bTest(unittest.TestCase):
@@ -532,6 +569,50 @@ class EndToEndTest(unittest.TestCase):
             self.assertEqual(values.get(*cnt.ALIGNMENT_LOST), 1)
             self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), 2)
             self.assertEqual(values.get(cnt.VL_PACKETS, 2), 1)
+
+    def test_runs_of_training_sets_start_once(self):
+        link = self.stream(tx.ENCODING_8B10B)
+        link.pad(8)
+        for kind in ("TS1", "TS2"):
+            for _ in range(16):
+                link.ordered_set(kind)
+        link.idle(64)
+        stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+        stimulus.send([tx.serialize_8b10b(link, lane, 4 * lane, 2 * lane) for lane in range(4)], tx.full_rate)
+        records, _, _ = monitor.receive(stimulus, cnt.Counters())
+        starts = deskew.count_ordered_sets(records, cnt.Counters())
+        for lane_starts in starts:
+            # the training of the stream, then the first TS1 and the first TS2 of the runs
+            self.assertEqual([start.kind for start in lane_starts], ["TS1", "TS2", "SKIP", "TS1", "TS2"])
+
+    def test_ten_word_skew_aligns(self):
+        link = self.stream(tx.ENCODING_8B10B)
+        stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+        skews = [(0, 3), (0, 3), (40, 3), (0, 3)]
+        stimulus.send([tx.serialize_8b10b(link, lane, *skews[lane]) for lane in range(4)], tx.full_rate)
+        self.check(monitor.run(stimulus), skips=1)
+
+    def test_flagged_com_puts_its_lane_out_of_step(self):
+        link = self.stream(tx.ENCODING_8B10B)
+        link.pad(8)
+        start = link.ordered_set("SKIP")
+        link.fault(start + 2, "column")
+        link.idle(32)
+        for kind in ("TS1", "SKIP"):
+            link.pad(8)
+            link.ordered_set(kind)
+            link.idle(24)
+        link.data_packet(2, 1, 9)
+        link.idle(64)
+        stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+        stimulus.send([tx.serialize_8b10b(link, lane, lane, 2 * lane) for lane in range(4)], tx.full_rate)
+        result = monitor.run(stimulus)
+        values = result.counters
+        self.assertEqual(result.hazards, [])
+        self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)], [0, 0, 1, 0])
+        self.assertEqual([values.get(4 + lane, cnt.SKIP) for lane in range(4)], [3, 3, 2, 3])
+        self.assertEqual(values.get(2, cnt.DISPARITY_ERROR), 1)
+        self.assertEqual(values.get(cnt.VL_PACKETS, 2), 1)
 
     def check(self, result, skips):
         values = result.counters

@@ -1236,11 +1236,15 @@ module adige_lmon_tb;
         test_counts("errors", "R5 R15 errors counters", "R1 peer reports");
         next_case("variant");
         test_counts("variant", "ICRC variant fields and raw packets counters", "variant peer reports");
+        next_case("disparity");
+        test_counts("disparity", "disparity by sub-block counters", "disparity peer reports");
       end
       "fcburst": begin
         test_counts("fcburst", "R2 R15 fcburst counters", "R1 R2 peer reports");
         next_case("minpkt");
         test_counts("minpkt", "minimum packets counters", "minpkt peer reports");
+        next_case("creditstorm");
+        test_counts("creditstorm", "credit error storm counters", "creditstorm peer reports");
       end
       "overflow": begin
         test_counts("overflow", "R11 overflow counters", "PEER");
@@ -1252,10 +1256,20 @@ module adige_lmon_tb;
         test_counts("lockslip", "R16 lockslip counters", "PEER");
         next_case("lrhdamage");
         test_counts("lrhdamage", "R16 damaged LRH 8b/10b counters", "lrhdamage peer reports");
+        next_case("comdisparity");
+        test_counts("comdisparity", "flagged COM counters", "comdisparity peer reports");
+        next_case("training");
+        test_counts("training", "training runs counters", "training peer reports");
       end
       "snapshots": test_snapshots();
       "resets": test_resets();
-      "encchange": test_encchange();
+      "encchange": begin
+        test_encchange();
+        next_case("skew");
+        test_counts("skew", "ten-word skew 8b/10b counters", "skew peer reports");
+        next_case("skew64");
+        test_counts("skew64", "ten-word skew 64b/66b counters", "skew64 peer reports");
+      end
       "ahb": begin
         test_ahb();
         next_case("storm");
@@ -2027,6 +2041,27 @@ module adige_lmon_tb;
         moved += later[k] - prior[k];
       end
       `CHECK(moved > 0, "R7 first access after rst_fab_n", "no ordered set counted after the first-cycle write");
+    end
+
+    // CONFIG taken after a core reset is no encoding change, whatever its ENCODING
+    play_mode = PLAY_IDLE;
+    configure(1, 1'b1, "encoding change before a core reset");
+    counter_value(4, 14, 0, value, "encoding change before a core reset");
+    `CHECK(value == 1, "encoding change before a core reset",
+           $sformatf("bank 4 index 14 reads %0d after one change to 64b/66b", value));
+    set_core_reset(1'b0);
+    reset_time = $realtime;
+    core_cycles(2);
+    set_core_reset(1'b1);
+    note($sformatf("rst_core_n low for %0.1f ns with ENCODING 1", $realtime - reset_time));
+    wait_core_ready("no encoding change at a core reset");
+    read_expect(ADDRESS_CONFIG, 32'h3, "no encoding change at a core reset");
+    for (int pass = 0; pass < 2; pass++) begin
+      counter_value(4, 14, 0, value, "no encoding change at a core reset");
+      `CHECK(value == 0, "no encoding change at a core reset",
+             $sformatf("bank 4 index 14 reads %0d %0s the core reset with ENCODING 1", value,
+                       pass == 0 ? "just after" : "200 cycles after"));
+      core_cycles(200);
     end
   endtask
 

@@ -56,8 +56,7 @@ class Align8b10b:
         self.last_offset = None
         self.bad_words = 0
         self.good_words = 0
-        self.disparity = -1
-        self.first_symbol = True
+        self.disparity = None
 
     def push(self, word, cycle):
         window = self.previous + word
@@ -92,11 +91,14 @@ class Align8b10b:
             self._lock(cycle)
 
     def _valid_code(self, symbol):
-        for rd in (-1, 1):
-            if symbol in code8b10b.DECODE[rd]:
-                value, control = code8b10b.DECODE[rd][symbol]
-                return not control or value in CONTROL_VALUES
-        return False
+        return self._legal(symbol, -1) or self._legal(symbol, 1)
+
+    @staticmethod
+    def _legal(symbol, rd):
+        if symbol not in code8b10b.DECODE[rd]:
+            return False
+        value, control = code8b10b.DECODE[rd][symbol]
+        return not control or value in CONTROL_VALUES
 
     def _lock(self, cycle):
         self.locked = True
@@ -108,29 +110,37 @@ class Align8b10b:
         self.last_offset = self.offset
         self.bad_words = 0
         self.good_words = 0
-        self.disparity = -1
-        self.first_symbol = True
+        # unknown until a symbol fixes it
+        self.disparity = None
         self.record.event(cycle, "lock")
+
+    def _disparity_after(self, symbol, legal):
+        """Sub-block rule from the received bits. Before the disparity is known, a
+        symbol legal at one entry disparity gives it, and one whose sub-blocks
+        set it whatever the entry fixes it; any other leaves it unknown."""
+        entry = self.disparity
+        if entry is None:
+            if legal[-1] == legal[1]:
+                after = {rd: code8b10b.running_disparity_after(symbol, rd) for rd in (-1, 1)}
+                return after[-1] if after[-1] == after[1] else None
+            entry = -1 if legal[-1] else 1
+        return code8b10b.running_disparity_after(symbol, entry)
 
     def _decode(self, window, cycle):
         word = []
         invalid = 0
         disparity_errors = 0
         for symbol in self._symbols(window, self.offset):
-            value, control, bad_code, bad_disparity, self.disparity = code8b10b.decode(
-                symbol, self.disparity, check_disparity=not self.first_symbol)
-            self.first_symbol = False
-            if control and value not in CONTROL_VALUES:
-                bad_code = True
-                bad_disparity = False
-            if bad_code:
+            legal = {rd: self._legal(symbol, rd) for rd in (-1, 1)}
+            if not legal[-1] and not legal[1]:
                 invalid += 1
                 word.append(ERROR_BYTE)
-            elif bad_disparity:
-                disparity_errors += 1
-                word.append((value, control, True))
             else:
-                word.append((value, control, False))
+                value, control = code8b10b.DECODE[-1 if legal[-1] else 1][symbol]
+                wrong = self.disparity is not None and not legal[self.disparity]
+                disparity_errors += wrong
+                word.append((value, control, wrong))
+            self.disparity = self._disparity_after(symbol, legal)
 
         # a word with both kinds moves both counters
         if invalid:

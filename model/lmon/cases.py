@@ -13,8 +13,8 @@ LANES_8B10B = [(0, 3), (2, 0), (1, 7), (3, 5)]
 LANES_64B66B = [(3, 0x2D5A3C1F00B), (21, 0x17E4A9), (40, 0x3A0F55C2E1), (13, 0x1C4B)]
 
 LOCK_IDLE_BLOCKS = 260
-# longer than the deskew's 96-word window, so that ordered sets seen before a
-# lane relocks can never be paired with the ones it sees afterwards
+# far longer than the 14 words in which a start is usable, so that ordered sets
+# seen before a lane relocks can never be paired with the ones it sees afterwards
 RELOCK_GAP = 420
 HEALTHY_MARGIN = 600
 TRACKED = range(8)
@@ -23,8 +23,11 @@ LNH_MIX = (pk.LNH_LOCAL,) * 5 + (pk.LNH_GLOBAL,) * 2 + pk.RAW_HEADERS
 
 
 class Build:
-    def __init__(self, encoding, seed):
+    def __init__(self, encoding, seed, skews=None):
         self.encoding = encoding
+        if skews is None:
+            skews = LANES_8B10B if encoding == tx.ENCODING_8B10B else LANES_64B66B
+        self.skews = skews
         self.link = tx.Link(encoding, seed)
         self.random = random.Random(seed + 7)
         self.grant = [(200 + 37 * vl) % 4096 for vl in range(16)]
@@ -95,7 +98,7 @@ class Build:
 
     def window(self, lane):
         """First block of the windows that follow the lane's latest lock so far."""
-        prefix, seed = LANES_64B66B[lane]
+        prefix, seed = self.skews[lane]
         bits = tx.serialize_64b66b(self.link, lane, prefix, seed)
         probe = aligner.Align64b66b(lane, cnt.Counters(), aligner.LaneRecord())
         locks = []
@@ -170,8 +173,8 @@ class Build:
     # wire
     def lanes(self):
         if self.encoding == tx.ENCODING_8B10B:
-            return [tx.serialize_8b10b(self.link, lane, *LANES_8B10B[lane]) for lane in range(4)]
-        return [tx.serialize_64b66b(self.link, lane, *LANES_64B66B[lane]) for lane in range(4)]
+            return [tx.serialize_8b10b(self.link, lane, *self.skews[lane]) for lane in range(4)]
+        return [tx.serialize_64b66b(self.link, lane, *self.skews[lane]) for lane in range(4)]
 
     def cycle_of(self, position, first_cycle, pattern):
         """Cycle in which stream byte `position` has fully arrived on its lane."""
@@ -180,11 +183,11 @@ class Build:
         link = self.link
         lost = sum(count for where, count in link.slips.items() if where % 4 == lane and where < position)
         if self.encoding == tx.ENCODING_8B10B:
-            skew, bits = LANES_8B10B[lane]
+            skew, bits = self.skews[lane]
             extra = sum(count for where, count in link.inserts.items() if where % 4 == lane and where <= position)
             end = bits + 10 * (skew + extra + j + 1) - lost
         else:
-            end = LANES_64B66B[lane][0] + 66 * (j // 8) + 2 + 8 * (j % 8 + 1) - lost
+            end = self.skews[lane][0] + 66 * (j // 8) + 2 + 8 * (j % 8 + 1) - lost
         valid_index = (end - 1) // 40
         step = 0
         while True:
@@ -1129,6 +1132,218 @@ def flood():
                       "sent": link.sent}
 
 
+def lane_faults(build, kind, gap=40):
+    """One fault of the kind on an idle byte of each lane in turn, in the middle of
+    `gap` idle lane bytes, with traffic between."""
+    link = build.link
+    for lane in range(4):
+        link.pad(8)
+        link.idle(gap)
+        link.fault(len(link) - 2 * gap + lane, kind)
+        build.traffic(120, vls=TRACKED, flow_every=3)
+
+
+def disparity():
+    """Running disparity by sub-block: a flipped h bit turns idle D0.0 into D0.6 (or
+    D0.1 at RD+), which costs one disparity error on the next symbol, and an invalid
+    code with six ones ends at the sender's disparity."""
+    def body(build):
+        for vl in TRACKED:
+            build.flow_control(vl)
+        build.traffic(600, vls=TRACKED, flow_every=3)
+        for kind in ("bit h", "unbalanced", "bit h", "unbalanced"):
+            lane_faults(build, kind)
+        for vl in TRACKED:
+            build.flow_control(vl)
+    stimulus, build = _single(tx.ENCODING_8B10B, 1818, body)
+    return stimulus, {"sent": build.link.sent}
+
+
+def com_disparity():
+    """A COM from the wrong disparity column: alone in idle on each lane, followed by
+    a data packet, and as the COM of a SKIP on one lane, which puts that lane out
+    of step."""
+    def body(build):
+        link = build.link
+        for vl in TRACKED:
+            build.flow_control(vl)
+        build.traffic(600, vls=TRACKED, flow_every=3)
+
+        for lane in range(4):
+            link.pad(8)
+            link.idle(40)
+            position = len(link) - 80 + lane
+            link.values[position] = pk.COM
+            link.controls[position] = True
+            link.fault(position, "column")
+            link.idle(8)
+            build.data(lane, 16, sl=lane)
+            build.traffic(120, vls=TRACKED, flow_every=3)
+
+        for lane in range(4):
+            link.pad(8)
+            start = link.ordered_set("SKIP")
+            link.fault(start + lane, "column")
+            link.idle(32)
+            build.training()
+            build.traffic(150, vls=TRACKED, flow_every=3)
+        for vl in TRACKED:
+            build.flow_control(vl)
+    stimulus, build = _single(tx.ENCODING_8B10B, 1919, body)
+    return stimulus, {"sent": build.link.sent}
+
+
+# lane 3 late by 200 bits (five canonical words), and each round adds symbols
+TRAINING_SKEWS = [(0, 3), (0, 3), (0, 3), (20, 3)]
+TRAINING_ROUNDS = ((0, 200), (4, 60), (5, 60), (6, 60))
+TRAINING_RUN = 16
+TRAINING_SKIP_EVERY = 20
+
+
+def training_runs():
+    """Lane 3 late by 200 to 350 bits. In each round alignment is lost at
+    a SKIP whose COM is missing on one lane, and 16 TS1 and 16 TS2 back to back
+    come before data packets with a SKIP after every 20."""
+    build = Build(tx.ENCODING_8B10B, 2020, skews=TRAINING_SKEWS)
+    link = build.link
+    build.preamble()
+    for vl in TRACKED:
+        build.flow_control(vl)
+    build.traffic(300, vls=TRACKED, flow_every=3)
+    delay = 0
+    for round_number, (extra, packets) in enumerate(TRAINING_ROUNDS):
+        link.pad(8)
+        link.idle(16)
+        start = link.ordered_set("SKIP")
+        link.values[start + round_number] = 0x00
+        link.controls[start + round_number] = False
+        link.idle(24)
+        if extra:
+            link.insert(len(link) + 3, extra)
+            delay += extra
+        link.idle(24)
+        link.pad(8)
+        for kind in ("TS1", "TS2"):
+            for _ in range(TRAINING_RUN):
+                link.ordered_set(kind)
+        for n in range(packets):
+            build.data(TRACKED[n % 4], build.random.choice((6, 7, 8, 12, 16)))
+            if n % TRAINING_SKIP_EVERY == TRAINING_SKIP_EVERY - 1:
+                link.ordered_set("SKIP")
+        build.traffic(100, vls=TRACKED, flow_every=3)
+        for vl in range(4):
+            build.flow_control(vl)
+    build.tail()
+    stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+    build.send(stimulus, tx.full_rate)
+    lane_three = TRAINING_SKEWS[3][0] * 10 + TRAINING_SKEWS[3][1] - TRAINING_SKEWS[0][1]
+    return stimulus, {"lane 3 late by (bits)": [lane_three + 10 * sum(extra for extra, _ in TRAINING_ROUNDS[:n + 1])
+                                                 for n in range(len(TRAINING_ROUNDS))],
+                      "sent": build.link.sent}
+
+
+SKIP_SPACING_WORDS = 25
+SKEW_IDLE_INTERVALS = 3
+
+
+def spaced_skips(build, count, words=SKIP_SPACING_WORDS, traffic=True):
+    """SKIPs whose COMs are `words` canonical words apart, with minimum and short
+    data packets between them, or idle."""
+    link = build.link
+    for _ in range(count):
+        end = link.ordered_set("SKIP") + 16 * words
+        while traffic:
+            pkt_len = build.random.choice((6, 7, 8))
+            if len(link) + 4 * pkt_len + 4 + 16 > end:
+                break
+            build.data(TRACKED[build.random.randrange(4)], pkt_len)
+        link.raw([tx.IDLE] * (end - len(link)))
+
+
+def skew_stage(build, late):
+    """The given (lane, symbols) fall further behind in idle, then SKIPs realign the
+    lanes with idle around them before traffic resumes."""
+    link = build.link
+    spaced_skips(build, 1, traffic=False)
+    for lane, symbols in late:
+        link.insert(len(link) + 16 + lane, symbols)
+    spaced_skips(build, SKEW_IDLE_INTERVALS, traffic=False)
+    spaced_skips(build, 12)
+
+
+# lane 3 exactly nine canonical words behind the others
+SKEW_8B10B = [(0, 3), (0, 3), (0, 3), (36, 3)]
+SKEW_STAGES = (((3, 2),), ((3, 1),), ((3, 1),), ((0, 40), (1, 40)), ((2, 37),))
+
+
+def skew():
+    """One lane 360 bits late, then 380, 390 and 400, then lanes 0, 1 and 3 ten words
+    behind lane 2, then lane 2 three symbols ahead. SKIPs come every 25 canonical
+    words."""
+    build = Build(tx.ENCODING_8B10B, 2121, skews=SKEW_8B10B)
+    link = build.link
+    link.idle(8)
+    build.lock_burst()
+    link.idle(16)
+    link.pad(8)
+    spaced_skips(build, SKEW_IDLE_INTERVALS, traffic=False)
+    for vl in range(4):
+        build.flow_control(vl, op=pk.OP_INIT)
+    spaced_skips(build, 12)
+    for late in SKEW_STAGES:
+        skew_stage(build, late)
+    for vl in range(4):
+        build.flow_control(vl)
+    build.tail()
+    stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+    build.send(stimulus, tx.full_rate)
+    return stimulus, {"stages": SKEW_STAGES, "sent": build.link.sent}
+
+
+# lane 3 five blocks (ten canonical words) behind lane 0, lanes 1 and 2 in between
+SKEW_64B66B = [(5, 0x2D5A3C1F00B), (5 + 297, 0x17E4A9), (5 + 170, 0x3A0F55C2E1), (5 + 330, 0x1C4B)]
+
+
+def skew64():
+    build = Build(tx.ENCODING_64B66B, 2222, skews=SKEW_64B66B)
+    build.link.idle(8 * LOCK_IDLE_BLOCKS)
+    spaced_skips(build, SKEW_IDLE_INTERVALS, traffic=False)
+    for vl in range(4):
+        build.flow_control(vl, op=pk.OP_INIT)
+    spaced_skips(build, 40)
+    for vl in range(4):
+        build.flow_control(vl)
+    build.tail()
+    stimulus = tx.Stimulus(tx.ENCODING_64B66B)
+    build.send(stimulus, tx.window_limit)
+    return stimulus, {"sent": build.link.sent}
+
+
+CREDIT_STORM_WORDS = 400
+
+
+def credit_storm():
+    """After an Init packet on each tracked VL, a deskewed word every two cycles that
+    holds four normal flow-control packets on VLs 0 to 3, each with a random FCTBS."""
+    def body(build):
+        link = build.link
+        for vl in range(cnt.DATA_VLS):
+            build.flow_control(vl, op=pk.OP_INIT)
+        build.traffic(200, vls=range(cnt.DATA_VLS), gap=1)
+        build.to_word()
+        for _ in range(CREDIT_STORM_WORDS):
+            for vl in range(cnt.DATA_VLS):
+                build.flow_control(vl, fctbs=build.random.randrange(4096))
+        link.idle(64)
+        for vl in range(cnt.DATA_VLS):
+            build.flow_control(vl, op=pk.OP_INIT)
+        build.traffic(300, vls=range(cnt.DATA_VLS), gap=1)
+        for vl in range(cnt.DATA_VLS):
+            build.flow_control(vl)
+    stimulus, build = _single(tx.ENCODING_8B10B, 2323, body)
+    return stimulus, {"sent": build.link.sent}
+
+
 CASES = {
     "workload": workload,
     "enc64": enc64,
@@ -1148,4 +1363,10 @@ CASES = {
     "scanexit": lambda: light(1212),
     "storm": storm,
     "flood": flood,
+    "disparity": disparity,
+    "comdisparity": com_disparity,
+    "training": training_runs,
+    "skew": skew,
+    "skew64": skew64,
+    "creditstorm": credit_storm,
 }

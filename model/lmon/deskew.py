@@ -1,22 +1,41 @@
 """Ordered-set counting, lane alignment and the deskewed word stream.
 
 We model this part at transaction level, with each lane byte stamped with the
-cycle of its FIFO write. Alignment is taken on the first ordered-set starts, one
-per lane, written within ALIGN_WINDOW cycles of each other after the last lock
-change or drop, and after an out-of-step ordered set on the sets that follow it.
-The stimuli keep idle between the two, so aligning on the out-of-step set itself
-would count the same.
+cycle of its FIFO write. A SKIP, TS1 or TS2 is an alignment start unless a set
+of its own kind or a flagged byte lies within its length before its COM. A
+start is recorded with the word after its COM and stays usable until the lane
+has written USABLE_WORDS words from the one that holds the COM. Each lane keeps
+its latest start of each kind, and alignment is taken in the first cycle in
+which all four lanes hold a usable start of one kind.
 """
 
 from . import counters as cnt
-from .packets import COM, SKP, TS1_FILL, TS2_FILL, DELIMITERS
+from .packets import COM, SKP, TS1_FILL, TS2_FILL, TS_LENGTH, DELIMITERS
 
-ALIGN_WINDOW = 96
+USABLE_WORDS = 14
+WORD_BYTES = 4
 PARSE_LATENCY = 12
 LANE_WORD_BYTES = 8
 # a packet delimiter this close (in cycles) to a drop, or in the ordered-set
 # gaps around an alignment point, makes the result depend on pipeline timing
 HAZARD_CYCLES = 24
+# cycles after an out-of-step set in which a start may or may not be cleared
+# by the drop, since the set is found on the read side a few cycles after it
+# was written
+OUT_OF_STEP_DOUBT = 5
+SET_LENGTH = {"SKIP": 4, "TS1": TS_LENGTH, "TS2": TS_LENGTH}
+# kinds in the order in which alignment takes them when several qualify
+KINDS = ("SKIP", "TS1", "TS2")
+# lane events after which a lane forgets its last ordered set and its starts
+FORGETTING = ("lock", "loss", "encoding")
+
+
+class Start:
+    def __init__(self, kind, index, recorded, until):
+        self.kind = kind
+        self.index = index
+        self.recorded = recorded
+        self.until = until
 
 
 def _classify(record, lane, index):
@@ -46,20 +65,49 @@ def _is_delimiter(record, index):
 BANK_B_INDEX = {"TS1": cnt.TS1, "TS2": cnt.TS2, "SKIP": cnt.SKIP, "UNKNOWN": cnt.UNKNOWN_ORDERED_SET}
 
 
+def _ending(record, segment):
+    return record.events[segment][1] if segment < len(record.events) else None
+
+
+def _recorded(record, index):
+    """Cycle in which the set at this COM is classified (the write of the next
+    word), or None when a lock change comes first."""
+    following = WORD_BYTES * (index // WORD_BYTES + 1)
+    if following < len(record.values) and record.segments[following] == record.segments[index]:
+        return record.stamps[following]
+    if following < len(record.values) and _ending(record, record.segments[index]) not in FORGETTING:
+        return record.stamps[following]
+    return None
+
+
 def count_ordered_sets(records, counters):
-    """Counts every ordered set on the write side; returns the alignment starts."""
+    """Counts every ordered set on the write side; returns each lane's starts."""
     starts = []
     for lane, record in enumerate(records):
         lane_starts = []
+        last = None
+        flagged = None
+        segment = 0
         for index in range(len(record.values)):
-            if not _is_start(record, index):
-                continue
-            kind = _classify(record, lane, index)
-            if kind is None:
-                continue
-            counters.add(4 + lane, BANK_B_INDEX[kind])
-            if kind != "UNKNOWN":
-                lane_starts.append((record.stamps[index], index))
+            while segment < record.segments[index]:
+                if _ending(record, segment) in FORGETTING:
+                    last = None
+                    flagged = None
+                segment += 1
+            if _is_start(record, index) and _recorded(record, index) is not None:
+                kind = _classify(record, lane, index)
+                if kind is not None:
+                    counters.add(4 + lane, BANK_B_INDEX[kind])
+                    length = SET_LENGTH.get(kind)
+                    own_kind = last is not None and last[0] == kind and index - last[1] <= length
+                    damaged = flagged is not None and index - flagged <= length
+                    last = (kind, index)
+                    if kind != "UNKNOWN" and not own_kind and not damaged:
+                        expiry = WORD_BYTES * (index // WORD_BYTES + USABLE_WORDS)
+                        until = record.stamps[expiry] if expiry < len(record.values) else float("inf")
+                        lane_starts.append(Start(kind, index, _recorded(record, index), until))
+            if record.errors[index]:
+                flagged = index
         starts.append(lane_starts)
     return starts
 
@@ -72,8 +120,6 @@ class Deskew:
         self.hazards = []
         self.alignments = []
         self.starts = count_ordered_sets(records, counters)
-        # after an out-of-step ordered set, each lane's starts from the one after it
-        self.floors = [0] * 4
         drops = [(cycle, kind) for record in records for cycle, kind in record.events]
         drops += [(cycle, "encoding") for cycle in resets]
         self.drops = sorted(drops)
@@ -85,43 +131,66 @@ class Deskew:
         return None, None
 
     def _group(self, after):
-        pointers = []
-        for lane_starts, floor in zip(self.starts, self.floors):
-            position = 0
-            while position < len(lane_starts) and (lane_starts[position][0] <= after
-                                                   or lane_starts[position][1] < floor):
-                position += 1
-            pointers.append(position)
-        while True:
-            if any(pointers[lane] >= len(self.starts[lane]) for lane in range(4)):
-                return None
-            group = [self.starts[lane][pointers[lane]] for lane in range(4)]
-            stamps = [stamp for stamp, _ in group]
-            if max(stamps) - min(stamps) <= ALIGN_WINDOW:
-                return [index for _, index in group], max(stamps)
-            pointers[stamps.index(min(stamps))] += 1
+        """The first alignment after a clear of every lane's starts in cycle `after`:
+        (COM positions, cycle, kind), or None. While unaligned a lane's lock change
+        clears its own starts, and a dropped 64b/66b block or an encoding change
+        clears every lane's."""
+        timeline = []
+        for lane in range(4):
+            for start in self.starts[lane]:
+                if start.recorded > after:
+                    timeline.append((start.recorded, 0, start.index, lane, start))
+            for cycle, kind in self.records[lane].events:
+                if cycle > after:
+                    timeline.append((cycle, 1, 0, lane if kind in ("lock", "loss") else None, None))
+        timeline.sort(key=lambda item: item[:3])
+
+        latest = [dict() for _ in range(4)]
+        arrived = False
+        for position, (cycle, _, _, lane, start) in enumerate(timeline):
+            if start is not None:
+                latest[lane][start.kind] = start
+                arrived = True
+            else:
+                # a start recorded in the cycle of a clear is cleared with it
+                for cleared in range(4) if lane is None else (lane,):
+                    latest[cleared] = {}
+            if position + 1 < len(timeline) and timeline[position + 1][0] == cycle:
+                continue
+            if arrived:
+                for kind in KINDS:
+                    held = [latest[lane].get(kind) for lane in range(4)]
+                    if all(start is not None and cycle < start.until for start in held):
+                        return [start.index for start in held], cycle, kind
+            arrived = False
+        return None
 
     def run(self):
         search_from = -1
+        doubt = 0
         while True:
             found = self._group(search_from)
+            if doubt:
+                self._check_restart(search_from, found, doubt)
+            doubt = 0
             if found is None:
                 return
-            positions, align_time = found
-            drop_cycle, _ = self._next_drop(search_from)
-            if drop_cycle is not None and drop_cycle <= align_time:
-                search_from = drop_cycle
-                continue
+            positions, align_time, _ = found
 
             self.counters.port(cnt.ALIGNMENT_GAINED)
             self.alignments.append(align_time)
-            self._check_alignment(positions, search_from)
+            # sets from before the latest lock change cannot have been paired
+            locks = [cycle for record in self.records for cycle, kind in record.events
+                     if kind in ("lock", "loss") and cycle <= align_time]
+            self._check_alignment(positions, max([search_from] + locks))
             drop_cycle, drop_kind = self._next_drop(align_time)
             stopped = self._read(positions, drop_cycle)
             if stopped is not None:
                 self.parser.abort()
                 self.counters.port(cnt.ALIGNMENT_LOST)
-                search_from = stopped
+                # the set's own starts are recorded with the next word, before the design reads the set
+                search_from = stopped + 1
+                doubt = OUT_OF_STEP_DOUBT
                 continue
             if drop_cycle is None:
                 return
@@ -173,12 +242,17 @@ class Deskew:
                 for lane in range(4):
                     if count == 2 or starts[lane] == (count == 1):
                         self.counters.add(4 + lane, cnt.OUT_OF_STEP)
-                    index = positions[lane] + base + offset
-                    while index < len(self.records[lane].values) and not _is_start(self.records[lane], index):
-                        index += 1
-                    self.floors[lane] = index + 1
                 return max(self.records[lane].stamps[positions[lane] + base + offset] for lane in range(4))
         return None
+
+    def _check_restart(self, after, found, doubt):
+        """The starts that the design clears at a drop must not change the next alignment."""
+        for shifted in range(after + 1, after + doubt + 1):
+            other = self._group(shifted)
+            if (other is None) != (found is None) or (other is not None and other[0] != found[0]):
+                self.hazards.append("alignment after the drop in cycle %d depends on when the starts are cleared"
+                                    % after)
+                return
 
     def _check_drop(self, drop_cycle):
         for lane, record in enumerate(self.records):
@@ -191,7 +265,7 @@ class Deskew:
         """No packet may lie between the previous ordered set and the next one,
         so that aligning one ordered set earlier or later parses the same bytes."""
         for lane, record in enumerate(self.records):
-            lane_starts = [index for _, index in self.starts[lane]]
+            lane_starts = [start.index for start in self.starts[lane]]
             following = [index for index in lane_starts if index > positions[lane]]
             end = following[0] if following else len(record.values)
             index = positions[lane]

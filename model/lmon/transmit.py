@@ -14,6 +14,11 @@ IDLE = (0x00, False)
 # D0.1 has an unbalanced 6b and a balanced 4b sub-block, so sending it with the
 # wrong running disparity gives one disparity error and no disagreement after it
 DISPARITY_FAULT_BYTE = 0x20
+# invalid codes whose sub-blocks end at the disparity that the sender keeps over
+# idle, while the whole symbol has six ones (four at RD+)
+UNBALANCED_INVALID = {-1: "1110110100", 1: "0001001011"}
+# bit h of a symbol, in abcdei fghj order
+BIT_H = 8
 
 
 class Link:
@@ -157,10 +162,15 @@ class Link:
         return start
 
     def fault(self, position, kind):
-        """kind: 'invalid' or 'disparity' (8b/10b), 'header' or 'block' (64b/66b)."""
-        if kind == "disparity":
+        """kind: 'invalid' or 'disparity' (8b/10b), 'header' or 'block' (64b/66b).
+        In 8b/10b also 'unbalanced' (an invalid code from UNBALANCED_INVALID in
+        place of an idle byte), 'bit h' (the byte's symbol with bit h inverted on
+        the wire) and 'column' (the byte sent from the other disparity column).
+        The sender's running disparity is not changed by 'unbalanced' or 'bit h'."""
+        if kind in ("disparity", "unbalanced"):
             if (self.values[position], self.controls[position]) != IDLE:
-                raise ValueError("disparity faults go on idle bytes")
+                raise ValueError("%s faults go on idle bytes" % kind)
+        if kind == "disparity":
             self.values[position] = DISPARITY_FAULT_BYTE
         self.faults[position] = kind
 
@@ -195,8 +205,14 @@ def serialize_8b10b(link, lane, skew_symbols, offset_bits):
         if fault == "invalid":
             symbol = code8b10b.invalid_symbol(rd)
             rd = code8b10b.running_disparity_after(symbol, rd)
-        elif fault == "disparity":
+        elif fault in ("disparity", "column"):
             symbol, rd = code8b10b.encode(value, control, -rd)
+        elif fault == "unbalanced":
+            symbol = UNBALANCED_INVALID[rd]
+            _, rd = code8b10b.encode(value, control, rd)
+        elif fault == "bit h":
+            symbol, rd = code8b10b.encode(value, control, rd)
+            symbol = symbol[:BIT_H] + ("1" if symbol[BIT_H] == "0" else "0") + symbol[BIT_H + 1:]
         else:
             symbol, rd = code8b10b.encode(value, control, rd)
         if remove:
