@@ -8,7 +8,9 @@ to R20. A second review of the plan gave six more cases, S1 to S6. Findings L1
 to L7 came from the bench and the RTL comparison on the first layouts. Findings
 M1 to M6 were filed against release 1.2. G6 and H1 to H4 were filed against
 releases 1.2 and 1.3, and E1 to E23 came from the review of ECO 1's plan, made
-from the interface document and the change's plan alone. Every fix below is now part of the
+from the interface document and the change's plan alone. F1 to F7 were filed
+against release 1.3's RTL and target script, and D1 to D6 came from a review of
+the repaired deskew rules, made from the interface document and the plan alone. Every fix below is now part of the
 plan and the interface document, and every finding is covered by a testbench
 run (``test=`` names the run) or by a later check, or is marked open.
 
@@ -520,3 +522,68 @@ simulation of the final netlist (``make xprop``).
      - minor
      - None needed for ECO 1.
      - ``test=resets``
+   * - F1
+     - 8b/10b idle (D0.0 at RD-) with bit h of one symbol flipped (received as D0.6): the running disparity was taken from the whole symbol's ones count, so D0.0, with five ones in sub-blocks of opposite sign, never brought the receiver back in step. Every later symbol was a disparity error and the lane lost lock. The invalid code 1110110100 did the same.
+     - serious
+     - Disparity by sub-block from the received bits (clause 36.2.4.4), 6-bit then 4-bit.
+     - ``test=errors``, case disparity
+   * - F2
+     - CONFIG 0x3 taken, then a core reset: the core loads CONFIG at the edge that ends the deskew's reset, so in the first cycle after it ENCODING 1 differed from the select and an encoding change was counted.
+     - moderate
+     - The encoding select follows CONFIG in the first cycle after reset too.
+     - ``test=resets``, last phase
+   * - F3
+     - Lane 3 five to eight words late, 16 TS1 and 16 TS2 after lost alignment: the early lanes already held a later TS1 when the late lane recorded its first, so the lanes were aligned on different sets and 20 packets were lost.
+     - serious
+     - Only a set that does not follow one of its own kind within its length is a start (D1 to D4 refine it).
+     - ``test=lockslip``, case training
+   * - F4
+     - A skew of nine canonical words: the early lanes' starts had expired when the late lane recorded its own, so the lanes never aligned.
+     - serious
+     - A start is usable among its lane's 14 newest words, which covers ten words with the 64b/66b block phase.
+     - ``test=encchange``, cases skew and skew64; a sweep of 1,204 runs aligned skews up to 12.9 words
+   * - F5
+     - A storm of FCTBS errors on VLs 0 to 3: the credit unit's rotating priority was loaded with the entries below the last pick, so the lowest busy entry always won and the others' 8-bit pending counts wrapped (256 lost each time).
+     - serious
+     - The priority starts after the last pick.
+     - ``test=fcburst``, case creditstorm
+   * - F6
+     - A K28.5 received in the column of the wrong disparity decoded as a flagged COM and started an ordered set.
+     - serious
+     - A flagged COM is no COM in classification and in the in-step comparison.
+     - ``test=lockslip``, case comdisparity
+   * - F7
+     - clk_core insertion was judged at the mean arrival over the unscheduled registers (348.0 ps in R15), while the latest one was about 366 ps.
+     - moderate
+     - ``make targets`` judges the latest unscheduled register at SS against 350 ps.
+     - ``make targets``; open until a layout meets it
+   * - D1
+     - The first-of-run rule of F3: a disparity error on TS1 number 1's COM on one lane made TS1 number 2 that lane's start, 16 bytes off the others, and only the traffic after the training showed it.
+     - serious
+     - A set is no start when a byte with the error flag lies within its length before its COM.
+     - see the lockslip run's deskew cases (tb/README.rst)
+   * - D2
+     - A SKIP directly before or after a TS1, one lane two words late: the early lanes held the TS1 as their latest start when the late lane recorded the SKIP, so different sets were paired.
+     - serious
+     - Each lane keeps its latest start of each kind, and the lanes align on one kind.
+     - see the lockslip run's deskew cases (tb/README.rst)
+   * - D3
+     - A lagging lane that relocks in a TS1 run takes a late TS1 as its start, which was paired with the others' first TS2.
+     - serious
+     - Pairing by kind (D2).
+     - see the lockslip run's deskew cases (tb/README.rst)
+   * - D4
+     - A late lane that locks just before the TS2 run cleared every lane's starts, so the others' TS2 starts were lost and alignment waited for the next SKIP. When the clear fell was not specified.
+     - moderate
+     - A lock change clears only its own lane's starts; the interface document says which clears take a start recorded in the same cycle.
+     - see the lockslip run's deskew cases (tb/README.rst)
+   * - D5
+     - The ten-word window assumes the four lanes write their FIFOs in step. With different valid patterns a lane's word buffer can hold a backlog of up to 8 words, and the early lane's start ages by that much more.
+     - moderate
+     - The interface document counts the skew in words written, and gives the window's cover for equal valid patterns.
+     - ``test=encchange``, skew64 (equal patterns); different patterns open
+   * - D6
+     - Several sentences of the deskew and 8b/10b sections left outcomes open: the last word before a lock loss, a flagged COM while aligned, reads with an empty FIFO, whether the fixing symbol after lock is checked, and what clears the starts.
+     - minor
+     - Each is stated in the interface document.
+     - ``test=lockslip``, ``test=errors``

@@ -10,28 +10,26 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R15, the release run, drawn by flow/layout_image.py through
+The picture is the final database of run R15 (release 1.3), drawn by flow/layout_image.py through
 `make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
 violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
 pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
-threshold voltage with its wires.
+threshold voltage with its wires. It is the layout of release 1.3's RTL, before the repairs below.
 
-Release 1.3 is signed off. Its sign-off run (R15), one `make signoff` from an empty build folder with
-the locked limits beside the clone, ends
-`SIGNOFF PASS adige_lmon: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`,
-and all six steps of that release's `make signoff` passed: sign-off, scan, xprop, the target script
-with every scheduled offset within plan at SS and FF, the views and their check.
+Release 1.3 (R15) passed sign-off (`SIGNOFF PASS adige_lmon: 29 passed`), but it does not meet every
+project target: its clk_core insertion was judged at the mean arrival over the unscheduled registers
+(348.0 ps), and at the latest one, which is what the specification limits, it is about 366 ps against
+350. Its RTL also has six faults that lose or falsify counts on legal input, repaired since (Status).
 
-ECO 1 (bank 13's live read answered within a bounded wait under any traffic) is not signed off. Its
-RTL change, specification, storm run and netlist change are done and checked, but the incremental
-routing of the changed nets on release 1.3's layout did not converge (run record "R16: ECO 1 on
-release 1.3's layout (not converged)"). Release 1.4 has not been made.
+The RTL now carries those repairs and ECO 1's change to bank 13's read grant. Their layout, release
+1.4, has not been built yet: its release run (R17) starts from an empty build folder at the commit that
+the Status section names, and no figure below comes from it.
 
 ## Targets and results
 
 Every figure comes from run R15 (the run record "R15: the clock trim on the routed layout, release
-1.3"): one `make signoff` in a fresh clone whose build folder was empty at the start, run in three
+1.3"), the layout of release 1.3's RTL, before the repairs and ECO 1: one `make signoff` in a fresh clone whose build folder was empty at the start, run in three
 parts (synthesis to the scan stitch at 17d832e, the clock tree and routing at f220254, the clock trim to
 the views at 4e00764), each stage's inputs unchanged by the later commits. Slack is on the parasitics that sign-off extracted, with 5%
 OCV, at SS unless named.
@@ -39,13 +37,13 @@ OCV, at SS unless named.
 | target (specification) | measured | check |
 |---|---|---|
 | one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench |
-| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the RTL (with the epoch cut sweep), every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
+| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on release 1.3's RTL (with the epoch cut sweep), every gate-level run passes; mutants 30 of 30, control mutants 19 of 20. Six faults of that RTL were not seen by this bench (Status) | bench, gatesim, mutants |
 | coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage |
 | size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,307 standard cells in the final database, 18,302.0 um2 | synthesis, targets |
 | die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
 | setup at SS in both modes | +6.7 ps (functional), +4,341.5 ps (shift) | slack |
 | hold at SS and FF in both modes | +5.3 ps worst (shift, FF); functional +7.3 ps at FF, +17.9 ps at SS | slack |
-| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 348.0 ps and 48.3 ps (FF: 206.5 and 43.3) | targets (clock report on sign-off's SPEF) |
+| clk_core insertion at most 350 ps, skew at most 80 ps at SS | **missed**: the latest unscheduled register (parser.inner_end2_q[3]) at about 366 ps; the mean over those registers 348.0 ps, which is what R15's target script judged, and skew 48.3 ps (FF: mean 206.5 and skew 43.3) | targets (clock report on sign-off's SPEF), the latest register from R15's worst setup path |
 | offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM and every result group within plan at both corners; furthest pin g_flow_bank[1].flow_bank.rd_data[36] at +46.8 ps at SS (13.2 ps early); g_lane_bank[0].code_bank at +48.0..+52.5 (SS) and +28.2..+32.1 (FF), g_flow_bank[0] at +57.9..+60.0 and +37.0..+39.1 | targets |
 | hold buffers under 10% of standard-cell area | 7,636 buffers, 556.7 um2, 3.04% | targets |
 | SLVT on at most 25% of cells | 7,090 of 131,307 cells, 5.40% | targets |
@@ -95,7 +93,7 @@ with its standard library.
 | `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
 | `make eco`, `final` | the ECO on the trimmed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
 | `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
-| `make signoff` | both levels: the flow to GDS and the whole `signoff run` of release 1.3, then ECO 1 and its `signoff run`, then scan, xprop, targets, paths, views and views-check on the ECO database (9 steps); `SIGNOFF_FLAGS=--record` writes each level's figures to runs/signoff.csv |
+| `make signoff` | the flow to GDS, the whole `signoff run`, then scan, xprop, targets, paths, views and views-check on the final database with sign-off's parasitics (7 steps); `SIGNOFF_FLAGS=--record` writes the figures to runs/signoff.csv |
 | `make scan`, `scan-selftest` | the chain check and the shift simulation on the final database and netlist, and both on a copy with a broken chain |
 | `make xprop` | the four-state reset simulation in Icarus on the final netlist |
 | `make targets` | hold-buffer area, SLVT share, and clk_core insertion, skew and offsets at SS and FF, with the clock pin furthest from plan in each result group |
@@ -103,16 +101,11 @@ with its standard library.
 | `make early` | `signoff run --early` on the globally placed database |
 | `make views`, `views-check` | hand-off views (GDS, netlist with black-box register files, SPEF and Liberty at SS and FF, SDC of both modes, abstract LEF, skew schedule) into build/views, and their check at a small top |
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
-| `make eco1-src`, `eco1-bench` | ECO 1's patches (eco/rtl.patch, eco/tb.patch) on a copy of the sources in build/eco1/src, and the level `adige_lmon_eco1`'s bench on it |
-| `make eco-selftest` | the netlist patcher (flow/eco_netlist.py) on small cases, with bad ones that must fail |
-| `make eco1-synth`, `eco1` | synthesis of the patched RTL, then the ECO stage on release 1.3's final database into build/eco1/flow: netlist change, placement of the new cells with every other cell locked, incremental routing, timing on the routing's extraction, final report and GDS |
-| `make eco1-signoff`, `eco1-checks` | the whole `signoff run` at the level `adige_lmon_eco1`, and scan, xprop, targets, paths, views and views-check on the ECO database |
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
-the ECO level's bench and the netlist patcher's self-test, and beside them the flow to global placement,
-the floorplan check and `signoff run --early` (8 steps; earlier commits had 6 steps in a fresh clone with an empty HOME: 16 minutes at commit 82b9c89,
-19.5 minutes at 8ab83ba, 18 minutes at 40e18a4, 16.7 minutes at d68bf58 on this machine with R14's
-synthesis and placement running beside it, 20.8 minutes at b02f0c1 with the machine to itself, 19.6 minutes at b6e56ef with R15's global routing beside it, and 8 steps in 19.7 minutes at 2a3898d with an ECO routing trial beside it; the later commits change flow stages after routing, documents and run records, which `make ci` does not run).
+and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
+Earlier dry runs in a fresh clone with an empty HOME took 16 to 21 minutes on this machine (the last,
+with eight steps, 19.7 minutes at 2a3898d).
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
@@ -122,83 +115,50 @@ routing took 109 minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The design is signed off: R15, one `make signoff` from an empty build folder with the lock beside the
-clone, ends SIGNOFF PASS with the lock compared, and the target script passes at SS and FF with every
-scheduled offset within plan. signoff/pending is empty.
+Release 1.4 is being built. The RTL carries the six repairs below and ECO 1's change, the bench has a
+test for each repair, and the interface document states the repaired rules. The release run (R17), one
+`make signoff` from an empty build folder, has not finished, so release 1.4 is not signed off and no
+layout figure of it is given here. Release 1.3 stays the last layout.
 
-Closed in R15:
-- Scheduled offsets: the tree stage aims lane bank 0's code group and flow bank 0's group at their plan
-  less the bias that R14's extraction showed, and a clock trim stage after detailed routing (`make trim`)
-  measures every group on the routing's extraction at SS and FF and swaps the threshold voltage of
-  buffers that clock one group alone, with hold at its sinks kept at the 15 ps margin. It made 20 swaps.
-  On sign-off's extraction every group lies within 13.2 ps of plan, and the flow's extraction equals
-  sign-off's within 0.1 ps for every group.
-- The release command: THREADS and FLOW_THREADS default to eight, the count of every release run, so
-  `make signoff` as written rebuilds the release. The flow repeats exactly at a fixed thread count.
-- The lock: the release clone had the locked limits beside it, and sign-off's lock check passed.
-- The release record gives the worst paths (`make paths`) and each result group's clock pin furthest
-  from plan.
+Repairs since release 1.3, each with a bench case that fails on release 1.3's RTL and passes now (the
+failing lines are in the commit messages and in R17's record):
 
-Closed in R13 and held in R14 and R15:
-- Signal slew: the scan ports' lines get a BUFx4 every 60 um (54 repeaters), which removed R12's
-  344.5 ps scan input.
-- Clock slew at TT: every result group of more than 24 registers hangs on a two-level sub-tree; the
-  worst clock pin is 57.9 ps (limit 60) and the largest group spread 7.1 ps (R12: 18.1).
-- The views: each output's clock-to-output tables are timed on the block at every load, and an early
-  view per corner carries the earliest arrival for hold at the top. The views check passes.
-- The bench checks the epoch cut of a snapshot by its order (a sweep of 13 trials), and catches a
-  planted fault that R12's bench passed.
+| fault | repair | test |
+|---|---|---|
+| 8b/10b running disparity taken from the whole symbol: one flipped bit on an idle line gave a disparity error on every later symbol and lost lock | disparity by sub-block from the received bits (lmon_decode_8b10b, lmon_align_8b10b) | `test=errors`, case disparity |
+| a core reset with CONFIG.ENCODING 1 counted an encoding change | the deskew's encoding select follows CONFIG in the first cycle after reset too | `test=resets`, last phase |
+| back-to-back training sets with a skew of more than one set paired different sets | a SKIP, TS1 or TS2 is no start within its length after a set of its kind or a flagged byte; starts kept per kind; a lock change clears its own lane's starts (lmon_deskew_lane, lmon_deskew) | `test=lockslip`, case training |
+| a skew of nine canonical words never aligned | a start stays usable among its lane's 14 newest words | `test=encchange`, cases skew and skew64 |
+| credit errors starved by entry number, losing counts in multiples of 256 | the credit unit's rotating priority starts after the last pick (lmon_credit) | `test=fcburst`, case creditstorm |
+| a COM with a disparity error started an ordered set | a flagged COM is no COM in classification and in the in-step comparison | `test=lockslip`, case comdisparity |
 
-Closed in R12 and held in R13 to R15: the parser's line rules (review rows L1 to L3, L6, L7), the RTL
-comparison on the final layout, hold at every corner in both modes, scan chains, four-state reset, IR
-drop, DRC and LVS, the integration notes and the measured skew schedule.
+The credit repair also explains the diagnostic flood in which the RTL counted VL 3's FCCL errors as 66
+against the model's 1,346.
 
-ECO 1, closed (R16):
-- Bank 13 grants a read at once unless old entries drain (eco/rtl.patch, `READ_FIRST` on `error_bank`
-  only, no register added). The interface document derives a bound of 12 wait states under any traffic
-  and what a live read returns (Adige-LMON interface, section Wait states).
-- The storm phase of `test=ahb` fails on release 1.3's RTL (2,333 wait states) and passes on the
-  patched RTL (7 live, 9 snapshot), with every count against the model.
-- The review of the change's plan gave findings E1 to E23 in the review table.
-- flow/eco_netlist.py takes the change into the released netlist at the grant net: 91 cells added and
-  70 removed, every one of the 904 sinks behind the change proven equal to the new synthesis.
-- Why the earlier ECO routed the whole block: the routed database keeps every net's guides, and the
-  router routes every net that has guides. The stage clears them.
+clk_core insertion is now judged at the latest unscheduled register at SS (`make targets`), as the
+specification states it. Release 1.3 misses it (about 366 ps against 350); signoff/pending lists it
+until a layout meets it.
 
-ECO 1, open:
-- The incremental routing does not converge yet. With guides cleared, the router's first pass still
-  takes every routed net into its workers and ran past the machine's memory. Hiding the routed nets
-  outside a window around the change held it at 28 GB and took the violations from 943 to 350 in two
-  passes, and then the router stopped on scan pins without an access point (DRT-1231), and the retry's
-  incremental global route crashed. So the ECO level
-  has no database, and its sign-off and the own checks on it have not run. signoff/pending lists the
-  level's checks with this cause.
-- The level's mutants in `lmon_cnt_bank` give 24 of 30 and 13 of 20 (bars 26 and 14). The survivors
-  need queue depths that legal traffic does not reach, or change nothing at the ports.
-- A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
-  lose an update, as in release 1.3 (review E11). Banks 0 and 4 to 7 can get one update per cycle for a
-  long time, and then their reads can wait as bank 13's did (E19).
-- In a diagnostic flood with a flow-control packet after every data packet, the RTL counted VL 3's FCCL
-  errors as 66 where the model gave 1,346. The cause was not found, and that traffic is not in the bench.
-- Release 1.4: one `make signoff` at its commit with `SIGNOFF_FLAGS=--record` (review H2 and H4).
+ECO 1 (bank 13's read answered within 12 wait states under any traffic, `READ_FIRST` on `error_bank`)
+is in the RTL, and its storm phase and flood case are in the bench (`test=ahb`, `test=overflow`). The
+ECO on release 1.3's layout did not converge (run record R16), so the ECO level `adige_lmon_eco1`, its
+stage (flow/eco1.mk, flow/eco1.tcl, flow/eco1_timing.tcl, flow/eco_netlist.py with tests/eco/) and its
+patches (eco/) stay in the tree outside `make signoff` and CI. They run at commit f2620a7, where
+`make eco1-bench`, `eco-selftest` and `eco1` exist; the patches do not apply to the repaired RTL.
 
 Open:
-- The integration notes' tables (clock arrivals, power, scan chains, model against block) still give
-  R14's figures and name R14; R15's views were built and pass their check, but the tables were not yet
-  compared with them value by value. The measured schedule in the plan names R15.
-- Three result groups sit 9.6 to 13.2 ps early of +60 at SS (flow bank 1, lane bank 0's code group,
-  the error bank): moving them later takes FF hold at their inputs below the 15 ps margin, so the trim
-  refused it.
-- runs/signoff.csv holds R15's figures, from `signoff run --record` on R15's database after its
-  verdict; no release run has written it yet.
-- The ECO with new cells (`make eco-cells`) does not converge at full size: on R12 its routing
-  session ran whole-block passes and still had 1,042 violations after the second. It is outside the
-  main chain.
+- Release 1.4: its layout, sign-off in both modes at both corners, the project's own checks on it, the
+  pictures, the integration notes' tables (which still give R14's figures) and runs/signoff.csv (which
+  holds R15's).
+- clk_core insertion at the latest unscheduled register (above).
+- A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
+  lose an update (review E11). Banks 0 and 4 to 7 can get one update per cycle for a long time, and then
+  their reads can wait as bank 13's did (E19).
+- The ECO with new cells (`make eco-cells`) does not converge at full size (R12). It is outside the main
+  chain.
 - One control mutant survives: a lost reset on lane 3's canonical-word valid lets the lane deliver one
   word in the first cycle of a core reset, which the deskew, itself in reset, drops, so no port or
   register shows it.
-- In release 1.3, a live read of bank 13 waits for as long as a storm of CRC and credit errors lasts,
-  because the queue never falls to one entry. ECO 1 fixes it in the RTL, and is not yet on a layout.
 - The epoch cut check sees a cut that differs between a bank's stages, not one moved alike in every
   stage, which looks at the ports like a snapshot taken a cycle later.
 - Raw packets shorter than 26 bytes count as framing errors, and 64b/66b control bytes are recognised
@@ -212,9 +172,11 @@ Open:
 
 ## Release 1.3
 
-Release 1.3 is R15's final database, signed off with SIGNOFF PASS and every project target met,
-built by `make signoff` (eight threads by default) from an empty build folder. Its hand-off views are
-those that `make views` builds from it.
+Release 1.3 is R15's final database, signed off with SIGNOFF PASS, built by `make signoff` (eight
+threads by default) from an empty build folder. Its hand-off views are those that `make views` builds
+from it. It misses the clk_core insertion target at the latest unscheduled register (about 366 ps
+against 350), which its target script did not judge, and its RTL has the six faults that release 1.4
+repairs.
 
 ## Release 1.2
 
