@@ -561,22 +561,22 @@ simulation of the final netlist (``make xprop``).
      - The first-of-run rule of F3: a disparity error on TS1 number 1's COM on one lane made TS1 number 2 that lane's start, 16 bytes off the others, and only the traffic after the training showed it.
      - serious
      - A set is no start when a byte with the error flag lies within its length before its COM.
-     - see the lockslip run's deskew cases (tb/README.rst)
+     - ``test=lockslip``, case tsdamage
    * - D2
      - A SKIP directly before or after a TS1, one lane two words late: the early lanes held the TS1 as their latest start when the late lane recorded the SKIP, so different sets were paired.
      - serious
      - Each lane keeps its latest start of each kind, and the lanes align on one kind.
-     - see the lockslip run's deskew cases (tb/README.rst)
+     - ``test=lockslip``, case skipnext
    * - D3
      - A lagging lane that relocks in a TS1 run takes a late TS1 as its start, which was paired with the others' first TS2.
      - serious
      - Pairing by kind (D2).
-     - see the lockslip run's deskew cases (tb/README.rst)
+     - ``test=lockslip``, case relockmid
    * - D4
      - A late lane that locks just before the TS2 run cleared every lane's starts, so the others' TS2 starts were lost and alignment waited for the next SKIP. When the clear fell was not specified.
      - moderate
      - A lock change clears only its own lane's starts; the interface document says which clears take a start recorded in the same cycle.
-     - see the lockslip run's deskew cases (tb/README.rst)
+     - ``test=lockslip``, case relocklate
    * - D5
      - The ten-word window assumes the four lanes write their FIFOs in step. With different valid patterns a lane's word buffer can hold a backlog of up to 8 words, and the early lane's start ages by that much more.
      - moderate

@@ -592,6 +592,23 @@ class EndToEndTest(unittest.TestCase):
         stimulus.send([tx.serialize_8b10b(link, lane, *skews[lane]) for lane in range(4)], tx.full_rate)
         self.check(monitor.run(stimulus), skips=1)
 
+    def test_flagged_lane_number_is_read_by_value(self):
+        link = self.stream(tx.ENCODING_8B10B)
+        link.pad(8)
+        start = link.ordered_set("TS1")
+        for lane in (0, 1):
+            link.fault(start + 4 + lane, "invalid")
+        link.idle(64)
+        stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+        stimulus.send([tx.serialize_8b10b(link, lane, lane, 2 * lane) for lane in range(4)], tx.full_rate)
+        result = monitor.run(stimulus)
+        values = result.counters
+        self.assertEqual(result.hazards, [])
+        # an invalid code reads 0x00, which is lane 0's number only
+        self.assertEqual([values.get(4 + lane, cnt.TS1) for lane in range(4)], [2, 1, 2, 2])
+        self.assertEqual([values.get(4 + lane, cnt.UNKNOWN_ORDERED_SET) for lane in range(4)], [0, 1, 0, 0])
+        self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)], [0] * 4)
+
     def test_flagged_com_puts_its_lane_out_of_step(self):
         link = self.stream(tx.ENCODING_8B10B)
         link.pad(8)
@@ -669,6 +686,16 @@ class CaseTest(unittest.TestCase):
                 self.assertEqual(values.get(lane, cnt.LOCK_LOST), 0)
             self.assertEqual(values.get(*cnt.ALIGNMENT_LOST), 0)
         self.assertGreaterEqual(details["LRH damaged"], 8 * len(cases.DAMAGE_OFFSETS))
+
+    def test_training_after_a_lost_alignment_counts_every_packet(self):
+        for name, gained in (("tsdamage", 4), ("skipnext", 3), ("relockmid", 2), ("relocklate", 2)):
+            stimulus, details = cases.CASES[name]()
+            result = monitor.run(stimulus)
+            values = result.counters
+            self.assertEqual(result.hazards, [])
+            self.assertEqual(sum(values.get(cnt.VL_PACKETS, index) for index in range(16)), details["sent"]["data"])
+            self.assertEqual(values.get(*cnt.FRAMING_ERROR), 0)
+            self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), gained)
 
     def test_minpkt_has_two_ends_in_a_word(self):
         stimulus, _ = cases.minpkt()

@@ -1260,6 +1260,14 @@ module adige_lmon_tb;
         test_counts("comdisparity", "flagged COM counters", "comdisparity peer reports");
         next_case("training");
         test_counts("training", "training runs counters", "training peer reports");
+        next_case("tsdamage");
+        test_counts("tsdamage", "damaged first TS1 counters", "tsdamage peer reports");
+        next_case("skipnext");
+        test_counts("skipnext", "SKIP next to a TS1 counters", "skipnext peer reports");
+        next_case("relockmid");
+        test_counts("relockmid", "relock in a TS1 run counters", "relockmid peer reports");
+        next_case("relocklate");
+        test_counts("relocklate", "relock before the TS2 run counters", "relocklate peer reports");
       end
       "snapshots": test_snapshots();
       "resets": test_resets();

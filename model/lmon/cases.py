@@ -1200,6 +1200,27 @@ TRAINING_RUN = 16
 TRAINING_SKIP_EVERY = 20
 
 
+def lose_alignment(link, lane):
+    """A SKIP whose COM is replaced by idle on one lane, which puts that lane out of step."""
+    link.pad(8)
+    link.idle(16)
+    start = link.ordered_set("SKIP")
+    link.values[start + lane] = 0x00
+    link.controls[start + lane] = False
+    link.idle(24)
+
+
+def after_training(build, packets):
+    """Short data packets with a SKIP after every 20, then mixed traffic."""
+    for n in range(packets):
+        build.data(TRACKED[n % 4], build.random.choice((6, 7, 8, 12, 16)))
+        if n % TRAINING_SKIP_EVERY == TRAINING_SKIP_EVERY - 1:
+            build.link.ordered_set("SKIP")
+    build.traffic(100, vls=TRACKED, flow_every=3)
+    for vl in range(4):
+        build.flow_control(vl)
+
+
 def training_runs():
     """Lane 3 late by 200 to 350 bits. In each round alignment is lost at
     a SKIP whose COM is missing on one lane, and 16 TS1 and 16 TS2 back to back
@@ -1212,12 +1233,7 @@ def training_runs():
     build.traffic(300, vls=TRACKED, flow_every=3)
     delay = 0
     for round_number, (extra, packets) in enumerate(TRAINING_ROUNDS):
-        link.pad(8)
-        link.idle(16)
-        start = link.ordered_set("SKIP")
-        link.values[start + round_number] = 0x00
-        link.controls[start + round_number] = False
-        link.idle(24)
+        lose_alignment(link, round_number)
         if extra:
             link.insert(len(link) + 3, extra)
             delay += extra
@@ -1226,13 +1242,7 @@ def training_runs():
         for kind in ("TS1", "TS2"):
             for _ in range(TRAINING_RUN):
                 link.ordered_set(kind)
-        for n in range(packets):
-            build.data(TRACKED[n % 4], build.random.choice((6, 7, 8, 12, 16)))
-            if n % TRAINING_SKIP_EVERY == TRAINING_SKIP_EVERY - 1:
-                link.ordered_set("SKIP")
-        build.traffic(100, vls=TRACKED, flow_every=3)
-        for vl in range(4):
-            build.flow_control(vl)
+        after_training(build, packets)
     build.tail()
     stimulus = tx.Stimulus(tx.ENCODING_8B10B)
     build.send(stimulus, tx.full_rate)
@@ -1240,6 +1250,164 @@ def training_runs():
     return stimulus, {"lane 3 late by (bits)": [lane_three + 10 * sum(extra for extra, _ in TRAINING_ROUNDS[:n + 1])
                                                  for n in range(len(TRAINING_ROUNDS))],
                       "sent": build.link.sent}
+
+
+def training_sets(link, kind, count=TRAINING_RUN):
+    """A run of identical training sets; returns the stream position of each."""
+    return [link.ordered_set(kind) for _ in range(count)]
+
+
+# idle lane bytes after the lock burst, more than a ten-word skew
+LOCK_SETTLE = 64
+
+
+def _begin(skews, seed):
+    """Lock and training with room for a late lane to lock before the first TS1."""
+    build = Build(tx.ENCODING_8B10B, seed, skews=skews)
+    build.link.idle(8)
+    build.lock_burst()
+    build.link.idle(LOCK_SETTLE)
+    build.training()
+    for vl in TRACKED:
+        build.flow_control(vl)
+    build.traffic(300, vls=TRACKED, flow_every=3)
+    return build
+
+
+def _finish(build):
+    build.tail()
+    stimulus = tx.Stimulus(tx.ENCODING_8B10B)
+    build.send(stimulus, tx.full_rate)
+    return stimulus, {"sent": build.link.sent}
+
+
+NO_SKEW = [(0, 3)] * 4
+TS_DAMAGE_PACKETS = 60
+# lane whose COM is missing at the drop, damaged lane, fault, byte of the TS1, symbols added to lane 3.
+# The last round's invalid code reads as lane 0's number, so its TS1 stays a TS1 and a start.
+TS_DAMAGE_ROUNDS = ((2, 1, "column", 0, 0), (0, 2, "invalid", 1, 40), (1, 0, "invalid", 1, 0))
+
+
+def damaged_training():
+    """Training runs in which the first TS1 is damaged on one lane: its COM from
+    the wrong disparity column on lane 1 with no skew, then its lane number an
+    invalid code on lane 2 with lane 3 ten words late. The next TS1 lies within
+    16 bytes of the flagged byte, so it is no start either, and alignment waits
+    for the first TS2. A last round puts the invalid code in lane 0's number."""
+    build = _begin(NO_SKEW, 2424)
+    link = build.link
+    for drop_lane, damaged_lane, fault, byte, late in TS_DAMAGE_ROUNDS:
+        lose_alignment(link, drop_lane)
+        if late:
+            link.insert(len(link) + 3, late)
+        link.idle(64)
+        link.pad(8)
+        first = training_sets(link, "TS1")[0]
+        link.fault(first + 4 * byte + damaged_lane, fault)
+        training_sets(link, "TS2")
+        after_training(build, TS_DAMAGE_PACKETS)
+    return _finish(build)
+
+
+# lane 3 two words late
+TWO_WORDS_LATE = [(0, 3), (0, 3), (0, 3), (8, 3)]
+SKIP_NEXT_PACKETS = 60
+# TS1 whose COM is missing on lane 0, and the TS1 that the SKIP follows
+SKIP_NEXT_BROKEN = 5
+SKIP_NEXT_SPLIT = 10
+
+
+def skip_next_to_training():
+    """While unaligned and with lane 3 two words late, a SKIP right before the
+    first TS1 of a run, then a SKIP right after a TS1 in the middle of a run
+    that lost alignment at a TS1 whose COM is missing on lane 0. The early
+    lanes record the TS1 after the SKIP before lane 3 records the SKIP, and
+    alignment must still take the SKIP on every lane."""
+    build = _begin(TWO_WORDS_LATE, 2525)
+    link = build.link
+
+    # SKIP, then the TS1 run
+    lose_alignment(link, 0)
+    link.idle(24)
+    link.pad(8)
+    link.ordered_set("SKIP")
+    training_sets(link, "TS1")
+    training_sets(link, "TS2")
+    after_training(build, SKIP_NEXT_PACKETS)
+
+    # SKIP in the middle of a TS1 run
+    link.idle(24)
+    link.pad(8)
+    broken = training_sets(link, "TS1", SKIP_NEXT_SPLIT)[SKIP_NEXT_BROKEN]
+    link.values[broken] = 0x00
+    link.controls[broken] = False
+    link.ordered_set("SKIP")
+    training_sets(link, "TS1", TRAINING_RUN - SKIP_NEXT_SPLIT)
+    training_sets(link, "TS2")
+    after_training(build, SKIP_NEXT_PACKETS)
+    return _finish(build)
+
+
+def hold_unlocked(link, starts, lane):
+    """An invalid code in byte 8 of each set on the lane, so that no four commas
+    in a row reach the lane's lock search."""
+    for start in starts:
+        link.fault(start + 4 * 8 + lane, "invalid")
+
+
+def lose_lock(link, start, lane):
+    """Four bad canonical words in a row on the lane, from stream byte `start` on."""
+    for byte in range(0, 16, 4):
+        link.fault(start + 4 * byte + lane, "invalid")
+
+
+# lane 3 six words late, then eight
+SIX_WORDS_LATE = [(0, 3), (0, 3), (0, 3), (24, 3)]
+RELOCK_PACKETS = 60
+# sets of the TS1 run that keep lane 3 from locking, so that its first set is TS1 14
+RELOCK_MID_HELD = range(1, 9)
+# and here TS2 1
+RELOCK_LATE_HELD = range(12)
+RELOCK_LATE_SYMBOLS = 8
+
+
+def relock_mid_run():
+    """Lane 3, six words late, loses lock at the first TS1 of a run while the
+    other lanes hold their starts and alignment is already lost, and relocks
+    late in the run, so that its first set is a TS1 that the early lanes see
+    as no start. Alignment must take the first TS2."""
+    build = _begin(SIX_WORDS_LATE, 2626)
+    link = build.link
+    lose_alignment(link, 0)
+    link.idle(24)
+    link.pad(8)
+    ts1 = training_sets(link, "TS1")
+    lose_lock(link, ts1[0], 3)
+    hold_unlocked(link, [ts1[n] for n in RELOCK_MID_HELD], 3)
+    training_sets(link, "TS2")
+    after_training(build, RELOCK_PACKETS)
+    return _finish(build)
+
+
+def relock_late():
+    """Lane 3, eight words late, loses lock in idle and relocks on the last four
+    TS1 of the run, so that its first set is the first TS2, recorded after the
+    early lanes have recorded theirs. Alignment must take the first TS2."""
+    build = _begin(SIX_WORDS_LATE, 2727)
+    link = build.link
+    link.pad(8)
+    link.idle(100)
+    start = len(link)
+    link.idle(20)
+    lose_lock(link, start + 16, 3)
+    link.insert(len(link) + 3, RELOCK_LATE_SYMBOLS)
+    link.idle(24)
+    link.pad(8)
+    ts1 = training_sets(link, "TS1")
+    hold_unlocked(link, [ts1[n] for n in RELOCK_LATE_HELD], 3)
+    training_sets(link, "TS2")
+    after_training(build, RELOCK_PACKETS)
+    return _finish(build)
 
 
 SKIP_SPACING_WORDS = 25
@@ -1366,6 +1534,10 @@ CASES = {
     "disparity": disparity,
     "comdisparity": com_disparity,
     "training": training_runs,
+    "tsdamage": damaged_training,
+    "skipnext": skip_next_to_training,
+    "relockmid": relock_mid_run,
+    "relocklate": relock_late,
     "skew": skew,
     "skew64": skew64,
     "creditstorm": credit_storm,

@@ -19,6 +19,9 @@ LANE_WORD_BYTES = 8
 # a packet delimiter this close (in cycles) to a drop, or in the ordered-set
 # gaps around an alignment point, makes the result depend on pipeline timing
 HAZARD_CYCLES = 24
+# cycles of usable life that every held start must have left at an alignment
+# before the set after it may carry packets in its run-up
+ALIGNMENT_MARGIN = 2
 # cycles after an out-of-step set in which a start may or may not be cleared
 # by the drop, since the set is found on the read side a few cycles after it
 # was written
@@ -43,13 +46,15 @@ def _classify(record, lane, index):
         return None
     if record.segments[index + 3] != record.segments[index]:
         return None
-    following = [(record.values[i], record.controls[i], record.errors[i]) for i in range(index + 1, index + 4)]
-    if all(byte == (SKP, True, False) for byte in following):
+    # the error flag of the three bytes after the COM plays no part, so an invalid
+    # code (0x00) in lane 0's lane number still makes a TS1 or TS2
+    following = [(record.values[i], record.controls[i]) for i in range(index + 1, index + 4)]
+    if all(byte == (SKP, True) for byte in following):
         return "SKIP"
-    if following[0] == (lane, False, False):
-        if following[1:] == [(TS1_FILL, False, False)] * 2:
+    if following[0] == (lane, False):
+        if following[1:] == [(TS1_FILL, False)] * 2:
             return "TS1"
-        if following[1:] == [(TS2_FILL, False, False)] * 2:
+        if following[1:] == [(TS2_FILL, False)] * 2:
             return "TS2"
     return "UNKNOWN"
 
@@ -132,9 +137,9 @@ class Deskew:
 
     def _group(self, after):
         """The first alignment after a clear of every lane's starts in cycle `after`:
-        (COM positions, cycle, kind), or None. While unaligned a lane's lock change
-        clears its own starts, and a dropped 64b/66b block or an encoding change
-        clears every lane's."""
+        (COM positions, cycle, kind, cycles before the first held start expires),
+        or None. While unaligned a lane's lock change clears its own starts, and a
+        dropped 64b/66b block or an encoding change clears every lane's."""
         timeline = []
         for lane in range(4):
             for start in self.starts[lane]:
@@ -161,7 +166,8 @@ class Deskew:
                 for kind in KINDS:
                     held = [latest[lane].get(kind) for lane in range(4)]
                     if all(start is not None and cycle < start.until for start in held):
-                        return [start.index for start in held], cycle, kind
+                        margin = min(start.until for start in held) - cycle
+                        return [start.index for start in held], cycle, kind, margin
             arrived = False
         return None
 
@@ -175,14 +181,14 @@ class Deskew:
             doubt = 0
             if found is None:
                 return
-            positions, align_time, _ = found
+            positions, align_time, _, margin = found
 
             self.counters.port(cnt.ALIGNMENT_GAINED)
             self.alignments.append(align_time)
             # sets from before the latest lock change cannot have been paired
             locks = [cycle for record in self.records for cycle, kind in record.events
                      if kind in ("lock", "loss") and cycle <= align_time]
-            self._check_alignment(positions, max([search_from] + locks))
+            self._check_alignment(positions, max([search_from] + locks), margin < ALIGNMENT_MARGIN)
             drop_cycle, drop_kind = self._next_drop(align_time)
             stopped = self._read(positions, drop_cycle)
             if stopped is not None:
@@ -261,13 +267,17 @@ class Deskew:
                     self.hazards.append("lane %d: delimiter in cycle %d, %d cycles from a drop"
                                         % (lane, stamp, stamp - drop_cycle))
 
-    def _check_alignment(self, positions, search_from):
-        """No packet may lie between the previous ordered set and the next one,
-        so that aligning one ordered set earlier or later parses the same bytes."""
+    def _check_alignment(self, positions, search_from, marginal):
+        """No packet may lie between the previous ordered set and the aligned one,
+        so that aligning one ordered set earlier parses the same bytes. When a held
+        start is about to expire, the same holds up to the next set, for an
+        alignment one set later."""
         for lane, record in enumerate(self.records):
-            lane_starts = [start.index for start in self.starts[lane]]
-            following = [index for index in lane_starts if index > positions[lane]]
-            end = following[0] if following else len(record.values)
+            end = positions[lane] + 1
+            if marginal:
+                lane_starts = [start.index for start in self.starts[lane]]
+                following = [index for index in lane_starts if index > positions[lane]]
+                end = following[0] if following else len(record.values)
             index = positions[lane]
             while index > 0 and record.stamps[index - 1] > search_from:
                 index -= 1
