@@ -529,7 +529,7 @@ Other budgets
    * - SLVT cells
      - at most 25% of cells, LVT unrestricted
    * - clk_core insertion and skew at SS
-     - at most 350 ps and 80 ps, not counting scheduled offsets
+     - at most 350 ps at the latest unscheduled register, and 80 ps
    * - setup uncertainty
      - 3% of each period (30 ps on clk_core), hold uncertainty 8 ps
 
@@ -641,14 +641,24 @@ one destination period (planned).
 Clock tree
 ----------
 
-Each domain has one tree from its clock mux, built with BUFx12 (LVT) buffers
-and routed on M5 to M7. Before the tree is built, the 36 SRAM clock pins are
-taken off the clock nets, because the tree builder would otherwise put the
-macros on a tree of their own and clock them far from their flops. The three
-clock muxes are sized from AO21x1 to AO21x2 at the same point, since the x1 cell
-took 103 ps with a 159 ps output slew at SS. The offset schedule below then hangs
-every SRAM back on the register tree through a BUFx12 of its own. Port registers
-carry no offset.
+Each domain has one tree from its clock mux, built with BUFx12 (LVT) buffers and
+routed on M5 to M7. Before the tree is built, the 36 SRAM clock pins are taken
+off the clock nets, because the tree builder would otherwise put the macros on a
+tree of their own and clock them far from their flops. The three clock muxes are
+sized from AO21x1 to AO21x2 (SLVT) at the same point, since the x1 cell took 103
+ps with a 159 ps output slew at SS and the LVT x2 cell still 56 ps. The offset
+schedule below then hangs every SRAM back on the register tree through a BUFx12
+of its own. Port registers carry no offset.
+
+A register behind the clk_core tree passes the mux and eight or nine buffer
+levels, and at LVT the latest one arrived about 366 ps after the clock pin at SS
+(R15), over the 350 ps limit. After the tree is built, the top four buffer
+levels under the mux are taken to SLVT. They lie above every sink, so every
+arrival moves alike and no offset changes. The tree builder also balances the
+eight aligner clock gates against the register tree with delay buffers, and it
+left one lane's gated registers 35 ps late. A delay buffer is taken out when
+every gated branch below it still arrives more than half its delay after the
+register tree's mean.
 
 Every clk_core tree net above the leaves carries a non-default rule of double
 spacing on M2 to M7 (about 240 nets), and the leaf nets, those that reach a
@@ -1039,8 +1049,9 @@ buffers exists as its own target (``make eco-cells``: extraction, repair, a
 routing session for the touched nets, extraction again), but it is not in the
 main chain, because its routing session on R12 still had 1,042 violations after
 two passes (43 minutes at 38 GB), where R12's hold needed no new cells.
-``flow/clock_report.tcl`` measures insertion, skew and every offset against the
-mean arrival at unscheduled registers, at one corner a run.
+``flow/clock_report.tcl`` measures insertion at the latest unscheduled register,
+skew, and every offset against the mean arrival at unscheduled registers, at one
+corner a run.
 
 
 Resets

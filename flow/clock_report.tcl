@@ -253,17 +253,27 @@ proc clock_report::run {} {
   }
 
   # Insertion and skew at unscheduled registers
-  lassign [stats [lmap iterm $flops {arrival $iterm}]] mean early late
+  # Insertion is judged at the latest register, because the limit holds for every register and not for
+  # their average. The mean stays the reference of the scheduled offsets.
+  set arrivals [lmap iterm $flops {arrival $iterm}]
+  lassign [stats $arrivals] mean early late
+  set latest [lindex $flops [lsearch -exact -real $arrivals $late]]
+  set earliest [lindex $flops [lsearch -exact -real $arrivals $early]]
+  set latest_name [string map {\\ ""} [[$latest getInst] getName]]
+  set earliest_name [string map {\\ ""} [[$earliest getInst] getName]]
   puts "clk_core at $corner from [file tail $::env(CLOCK_DB)], [llength $flops] unscheduled registers"
   if {$corner eq "SS"} {
-    verdict "insertion, mean at unscheduled registers (ps)" [format %.1f $mean] "<= $clock_report::insertion_limit" \
-      [expr {$mean <= $clock_report::insertion_limit}]
+    verdict "insertion at the latest unscheduled register (ps)" [format %.1f $late] \
+      "<= $clock_report::insertion_limit" [expr {$late <= $clock_report::insertion_limit}]
     verdict "skew at unscheduled registers (ps)" [format %.1f [expr {$late - $early}]] "<= $clock_report::skew_limit" \
       [expr {$late - $early <= $clock_report::skew_limit}]
   } else {
-    puts [format "INFO insertion %.1f ps, skew %.1f ps (limits apply at SS)" $mean [expr {$late - $early}]]
+    puts [format "INFO insertion %.1f ps at the latest register, skew %.1f ps (limits apply at SS)" $late \
+      [expr {$late - $early}]]
   }
-  puts [format "INFO earliest %+.1f, latest %+.1f ps against the mean" [expr {$early - $mean}] [expr {$late - $mean}]]
+  puts [format "INFO latest %s/CLK %.1f ps, earliest %s/CLK %.1f ps" $latest_name $late $earliest_name $early]
+  puts [format "INFO mean %.1f ps, earliest %+.1f and latest %+.1f ps against it" $mean [expr {$early - $mean}] \
+    [expr {$late - $mean}]]
   set ruled 0
   foreach net $nets {
     if {[$net getNonDefaultRule] ne "NULL"} {

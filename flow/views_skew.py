@@ -9,9 +9,11 @@ import sys
 SRAM = re.compile(r"^(PASS|FAIL) (\S+)/(rclk|wclk)(, unscheduled)?\s+([+-]?[\d.]+)\s+([+-]?[\d.]+) \+-([\d.]+)$")
 RESULT = re.compile(r"^(PASS|FAIL) (\S+\.rd_data), (\d+) \(mean ([+-][\d.]+)(?:, spread [\d.]+)?\)\s+"
                     r"([+-][\d.]+)\.\.([+-][\d.]+)\s+([+-]?[\d.]+) \+-([\d.]+)$")
-INSERTION_SS = re.compile(r"^(PASS|FAIL) insertion, mean at unscheduled registers \(ps\)\s+([\d.]+)")
+INSERTION_SS = re.compile(r"^(PASS|FAIL) insertion at the latest unscheduled register \(ps\)\s+([\d.]+)")
 SKEW_SS = re.compile(r"^(PASS|FAIL) skew at unscheduled registers \(ps\)\s+([\d.]+)")
-INSERTION = re.compile(r"^INFO insertion ([\d.]+) ps, skew ([\d.]+) ps")
+INSERTION = re.compile(r"^INFO insertion ([\d.]+) ps at the latest register, skew ([\d.]+) ps")
+LATEST = re.compile(r"^INFO latest (\S+)/CLK ([\d.]+) ps, earliest")
+MEAN = re.compile(r"^INFO mean ([\d.]+) ps")
 HEADER = re.compile(r"^clk_core at (\S+) from (\S+), (\d+) unscheduled registers$")
 PARASITICS = re.compile(r"^INFO parasitics from (\S+),")
 LAST = re.compile(r"^clock_report: (\d+) figures out of limits$")
@@ -19,7 +21,8 @@ LAST = re.compile(r"^clock_report: (\d+) figures out of limits$")
 
 def read_log(path, corner):
     groups = {}
-    found = {"insertion": None, "skew": None, "database": None, "parasitics": None, "last": False}
+    found = {"insertion": None, "skew": None, "latest": None, "mean": None, "database": None, "parasitics": None,
+             "last": False}
     with open(path) as file:
         for line in file:
             line = line.rstrip("\n")
@@ -42,6 +45,10 @@ def read_log(path, corner):
                 found["skew"] = float(match.group(2))
             elif match := INSERTION.match(line):
                 found["insertion"], found["skew"] = float(match.group(1)), float(match.group(2))
+            elif match := LATEST.match(line):
+                found["latest"] = match.group(1)
+            elif match := MEAN.match(line):
+                found["mean"] = float(match.group(1))
             elif match := HEADER.match(line):
                 if match.group(1) != corner:
                     sys.exit(f"views_skew: {path} is at {match.group(1)}, not {corner}")
@@ -52,7 +59,7 @@ def read_log(path, corner):
                 found["last"] = True
             elif line.startswith(("ERROR", "PASS", "FAIL")):
                 sys.exit(f"views_skew: {path}: unparsed line '{line}'")
-    missing = [key for key in ("insertion", "skew", "database", "parasitics") if found[key] is None]
+    missing = [key for key in ("insertion", "skew", "latest", "mean", "database", "parasitics") if found[key] is None]
     if missing or not found["last"]:
         sys.exit(f"views_skew: {path} lacks {', '.join(missing) or 'the closing line'}")
     if not groups:
@@ -88,8 +95,10 @@ def main():
         "of the group's clock pins, spread their lowest and highest offset. Each offset must lie within 15 ps",
         "of its plan at both corners (flow/clock_report.tcl).",
         "",
-        f"Mean insertion at the unscheduled registers: SS {ss_facts['insertion']:.1f} ps (skew {ss_facts['skew']:.1f}),"
-        f" FF {ff_facts['insertion']:.1f} ps (skew {ff_facts['skew']:.1f}).",
+        f"Insertion at the latest unscheduled register: SS {ss_facts['insertion']:.1f} ps ({ss_facts['latest']}),",
+        f"FF {ff_facts['insertion']:.1f} ps ({ff_facts['latest']}). The skew is {ss_facts['skew']:.1f} ps at SS"
+        f" and {ff_facts['skew']:.1f} ps at FF.",
+        f"Mean insertion at the unscheduled registers: SS {ss_facts['mean']:.1f} ps, FF {ff_facts['mean']:.1f} ps.",
         "",
         f"{'group':<{width}}  {'sinks':>5}  {'plan SS':>7}  {'SS':>6}  {'spread SS':>14}  "
         f"{'plan FF':>7}  {'FF':>6}  {'spread FF':>14}  within plan",
