@@ -8,12 +8,12 @@ namespace eval clock_schedule {
   variable sram_cell BUFx12_ASAP7_75t_L
   variable result_cell BUFx12_ASAP7_75t_L
   variable tolerance 8.0
-  # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate:
-  # R14 measured g_lane_bank[0].code_bank 9.4 ps later on sign-off's extraction at SS than the
-  # estimate here (+76.3 against +66.9, group means) and g_flow_bank[0] 3.9 ps earlier (+45.6 against
-  # +49.5). Such a group is aimed at its plan less that bias. Every other group was within plan on R14's
-  # extraction and keeps the plan as its aim.
-  variable result_bias {g_lane_bank[0].code_bank 9.4 g_flow_bank[0].flow_bank -3.9}
+  # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate.
+  # R15 aimed lane bank 0's code group 9.4 ps early and flow bank 0's 3.9 ps late for R14's biases, and
+  # its own routing then moved both by about -3 ps like every other group (+54.2 to +50.3 and +67.6 to
+  # +64.6, group means at SS), so every group now aims at the plan. The 9.4 ps aim had sent lane bank 0's
+  # code group one level up the tree to +40.9.
+  variable result_bias {}
 }
 
 proc clock_schedule::result_aim {bank} {
