@@ -652,13 +652,13 @@ of its own. Port registers carry no offset.
 
 A register behind the clk_core tree passes the mux and eight or nine buffer
 levels, and at LVT the latest one arrived about 366 ps after the clock pin at SS
-(R15), over the 350 ps limit. After the tree is built, the top four buffer
-levels under the mux are taken to SLVT. They lie above every sink, so every
-arrival moves alike and no offset changes. The tree builder also balances the
-eight aligner clock gates against the register tree with delay buffers, and it
-left one lane's gated registers 35 ps late. A delay buffer is taken out when
-every gated branch below it still arrives more than half its delay after the
-register tree's mean.
+(R15), over the 350 ps limit. After the tree is built, the top six buffer levels
+under the mux are taken to SLVT. Every register of the register tree lies below
+them, so those arrivals move alike and no offset changes. The tree builder also
+balances the eight aligner clock gates against the register tree with delay
+buffers, and it left one lane's gated registers 35 ps late. A delay buffer is
+taken out when every gated branch below it still arrives more than half its
+delay after the register tree's mean.
 
 Every clk_core tree net above the leaves carries a non-default rule of double
 spacing on M2 to M7 (about 240 nets), and the leaf nets, those that reach a

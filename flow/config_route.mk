@@ -10,10 +10,11 @@ export PRE_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
-# The mux and the top four buffer levels of clk_core are taken to SLVT after the tree is built (cts.tcl).
-# They are above every sink, so the insertion drops by some 40 ps at SS with no offset moved, while the
-# levels below, where the schedule works, stay LVT.
-export CTS_TOP_SLVT_LEVELS = 4
+# The mux and the top six buffer levels under it are taken to SLVT after the tree is built (cts.tcl).
+# The register tree's sinks all lie below them, so its insertion drops by some 55 ps at SS with no offset
+# moved, while the levels below, where the schedule works, stay LVT. Six levels also reach the delay
+# buffers above the aligners' clock gates, which the rebalancing then trims.
+export CTS_TOP_SLVT_LEVELS = 6
 
 # The clock muxes gate each clock ahead of its reference pin, so OpenSTA's metric reports never end.
 export SKIP_REPORT_METRICS = 1
