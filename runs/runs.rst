@@ -193,3 +193,13 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 943 after the first pass, 350 after the second, then DRT-1231 on scan pins (trials 4 to 6)
      - not run
      - R16: ECO 1 on release 1.3's layout (not converged)
+   * - R17
+     - 07cf6f6 (synthesis to scan stitch), 12f84e3 (clock tree on)
+     - clock tree (routing and sign-off not run yet)
+     - 125,097 after synthesis; 19,275 scan flops
+     - +5.0 at the tree stage (placement wires)
+     - SS +12.4; FF -24.4 before repair at global routing
+     - not run
+     - not run
+     - not run
+     - R17: the repaired RTL laid out, release 1.4 (in progress)

@@ -23,8 +23,8 @@ project target: its clk_core insertion was judged at the mean arrival over the u
 350. Its RTL also has six faults that lose or falsify counts on legal input, repaired since (Status).
 
 The RTL now carries those repairs and ECO 1's change to bank 13's read grant. Their layout, release
-1.4, has not been built yet: its release run (R17) starts from an empty build folder at the commit that
-the Status section names, and no figure below comes from it.
+1.4, is being built by its release run (R17, run record "R17: the repaired RTL laid out, release 1.4
+(in progress)"), which has reached the clock tree. No figure in the table below comes from it.
 
 ## Targets and results
 
@@ -116,9 +116,12 @@ routing took 109 minutes at 41 GB, so it runs with the machine to itself.
 ## Status
 
 Release 1.4 is being built. The RTL carries the six repairs below and ECO 1's change, the bench has a
-test for each repair, and the interface document states the repaired rules. The release run (R17), one
-`make signoff` from an empty build folder, has not finished, so release 1.4 is not signed off and no
-layout figure of it is given here. Release 1.3 stays the last layout.
+test for each repair, and the interface document states the repaired rules. The release run (R17) is
+one `make signoff SIGNOFF_FLAGS=--record` in a clone with the locked limits beside it, from an empty
+build folder: synthesis to the scan stitch ran at 07cf6f6, and the clock tree and every later stage run
+at 12f84e3, where it resumes in the same build folder. It has built the clock tree. Routing, sign-off and
+the project's own checks have not run, so release 1.4 is not signed off. Release 1.3 stays the last
+layout.
 
 Repairs since release 1.3, each with a bench case that fails on release 1.3's RTL and passes now (the
 failing lines are in the commit messages and in R17's record):
@@ -136,8 +139,13 @@ The credit repair also explains the diagnostic flood in which the RTL counted VL
 against the model's 1,346.
 
 clk_core insertion is now judged at the latest unscheduled register at SS (`make targets`), as the
-specification states it. Release 1.3 misses it (about 366 ps against 350); signoff/pending lists it
-until a layout meets it.
+specification states it. Release 1.3 misses it (about 366 ps against 350). R17's tree takes the mux and
+the top six buffer levels to SLVT and rebalances the aligners' gated branches: at the tree stage, with
+placement wires, its latest register arrives at 358.7 ps (mean 338.1, skew 43.6), against 410.4 with
+release 1.3's settings on the same placement. R15's tree stage read its mean 27.3 ps above sign-off's
+extraction, so R17 aims near 331 ps, but the target is judged only on sign-off's parasitics, and
+signoff/pending lists it until then. Two register files (flow banks 3 and 4) sit 2.3 to 3.2 ps late of
+their -60 +-15 ps plan at the tree stage, for the clock trim after routing.
 
 ECO 1 (bank 13's read answered within 12 wait states under any traffic, `READ_FIRST` on `error_bank`)
 is in the RTL, and its storm phase and flood case are in the bench (`test=ahb`, `test=overflow`). The
