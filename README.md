@@ -104,8 +104,9 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-Earlier dry runs in a fresh clone with an empty HOME took 16 to 21 minutes on this machine (the last,
-with eight steps, 19.7 minutes at 2a3898d).
+Dry runs in a fresh clone with an empty HOME passed in 30.8 minutes at 6f97670, beside three
+clock-tree trials, and in 32.1 minutes at 12f84e3, beside R17's global routing; with the machine to
+itself earlier dry runs took 16 to 21 minutes. The later commits change documents and run records only.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
