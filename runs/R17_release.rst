@@ -231,6 +231,22 @@ af462d3, and one started at 8e44185, had been replaced. No commit between 07cf6f
 an input of synthesis, floorplan, placement or the scan stitch (the RTL, config.mk, the SDC and their
 scripts), so their content stamps left those stages as they were.
 
-Not run yet: global and detailed routing, the clock trim, the swap ECO, the final report and GDS,
-sign-off, scan, xprop, targets, paths and the views. The run resumes at 12f84e3 in the same build
-folder, and this record is completed then.
+Global routing started at 14:34 and was still repairing hold when the session ended, so it did not
+write its database. Its routing had no overflow on any layer (27.3% of the resources in use, 1,024,690 um
+of wire, 127,395 nets), and 8 slew violations were repaired with 16 buffers. Setup started at -54.2 ps
+(error_bank.entry_old[6], 223 endpoints) and was repaired to +5.3 ps. Hold repair then found 4,773
+endpoints, and from iteration 280 to 1,400 its worst endpoint stayed 7.7 ps short of the margin on
+deskew.lanes[1].write_side.locked_before's scan input while the repair added buffers elsewhere:
+
+.. code-block:: text
+
+   [INFO GRT-0096] Final congestion report:
+   Total          5105550       1394591           27.32%             0 /  0 /  0
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -54.207 |   -42310.7 |    -2791.7 |    223 | error_bank.entry_old\[6\]$_DFF_P_/D
+    final |       0 |     119 |       25 |      1 |     1 |    +0.0% |    5.327 |   -40883.9 |        0.0 |      0 | parser.u_crc.g_engine\[0\].end_part_q\[24\]$_DFF_P_/D
+       1400 |       0 |     946 |            0 |    +0.9% |  -7.697 | -39.061 | deskew.lanes[1].write_side.locked_before$_SDFF_PP0_/SI
+
+Why that scan input does not respond to repair was not found. Not run yet: the rest of global routing,
+detailed routing, the clock trim, the swap ECO, the final report and GDS, sign-off, scan, xprop,
+targets, paths and the views. The run resumes at 12f84e3 in the same build folder, starting again at
+global routing, and this record is completed then.

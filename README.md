@@ -24,7 +24,7 @@ project target: its clk_core insertion was judged at the mean arrival over the u
 
 The RTL now carries those repairs and ECO 1's change to bank 13's read grant. Their layout, release
 1.4, is being built by its release run (R17, run record "R17: the repaired RTL laid out, release 1.4
-(in progress)"), which has reached the clock tree. No figure in the table below comes from it.
+(in progress)"), which has reached global routing. No figure in the table below comes from it.
 
 ## Targets and results
 
@@ -120,7 +120,9 @@ Release 1.4 is being built. The RTL carries the six repairs below and ECO 1's ch
 test for each repair, and the interface document states the repaired rules. The release run (R17) is
 one `make signoff SIGNOFF_FLAGS=--record` in a clone with the locked limits beside it, from an empty
 build folder: synthesis to the scan stitch ran at 07cf6f6, and the clock tree and every later stage run
-at 12f84e3, where it resumes in the same build folder. It has built the clock tree. Routing, sign-off and
+at 12f84e3, where it resumes in the same build folder. It has built the clock tree, and its global
+routing (no overflow, setup repaired from -54.2 to +5.3 ps) was still repairing hold when the session
+ended, one scan input 7.7 ps short of the margin for 1,100 iterations. Detailed routing, sign-off and
 the project's own checks have not run, so release 1.4 is not signed off. Release 1.3 stays the last
 layout.
 
