@@ -165,6 +165,8 @@ Open:
 - A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
   lose an update (review E11). Banks 0 and 4 to 7 can get one update per cycle for a long time, and then
   their reads can wait as bank 13's did (E19).
+- The interface document does not yet say what a 64b/66b lock loss does with words still in the word
+  buffer (whether the block with the 16th bad header and the buffered words are delivered).
 - The ECO with new cells (`make eco-cells`) does not converge at full size (R12). It is outside the main
   chain.
 - One control mutant survives: a lost reset on lane 3's canonical-word valid lets the lane deliver one
