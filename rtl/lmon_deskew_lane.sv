@@ -1,8 +1,10 @@
 // Write side of one deskew lane: the lane's FIFO, ordered-set classification and the most recent start of
 // each kind (SKIP, TS1, TS2) that alignment can use. An ordered set is classified when the word after its COM
-// has arrived, so the three bytes after the COM are always at hand. A set is a start unless a set of its own
-// kind or a byte with the error flag lies within its length before its COM, so that in a run of identical
-// sets only the first is a start, and a damaged set does not make the next one a start.
+// has arrived, so the three bytes after the COM are always at hand. A set is a start only if the byte before
+// its COM was written since the lane's lock change and is not the last byte of a set of its kind, and no set
+// of its own kind, no unknown set and no byte with the error flag lies within its length before its COM. In a
+// run of identical sets only the first is then a start, and a lane that locks within a run, or whose set of
+// the run is damaged or read as unknown, has no start of that kind until the next run.
 module lmon_deskew_lane #(
   parameter logic [7:0] LANE = 8'd0
 ) (
@@ -163,6 +165,28 @@ module lmon_deskew_lane #(
 
   assign here_base = {write_count - 8'd1, 2'd0};
 
+  // Last byte of the word before the previous one, for a COM in byte 0 of the previous word. Forgotten at a
+  // lock change like the previous word, so that a lane's first set after lock is judged only on bytes that
+  // it has received since.
+  logic [7:0] older_value;
+  logic       older_control;
+  logic       older_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst || lock_change) begin
+      older_valid <= 1'b0;
+    end else if (word_valid) begin
+      older_valid <= previous_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_valid) begin
+      older_value <= previous[31:24];
+      older_control <= previous[35];
+    end
+  end
+
   always_comb begin
     newest_kind = KIND_UNKNOWN;
     newest_byte = 2'd0;
@@ -172,12 +196,30 @@ module lmon_deskew_lane #(
       logic [9:0] length;
       logic       own_kind_before;
       logic       error_before;
+      logic       before_seen;
+      logic [7:0] before_value;
+      logic       before_control;
+      logic       run_before;
       kind = skip[position] ? KIND_SKIP : training_one[position] ? KIND_TS1 : training_two[position] ? KIND_TS2 : KIND_UNKNOWN;
       length = skip[position] ? 10'd4 : 10'd16;
-      own_kind_before = last_valid && (last_age < 3'd6) && (last_kind == kind) && ((here_base + 10'(position) - last_position) <= length);
+      own_kind_before = last_valid && (last_age < 3'd6) && ((last_kind == kind) || (last_kind == KIND_UNKNOWN)) &&
+                        ((here_base + 10'(position) - last_position) <= length);
       error_before = (|(byte_flagged & ((4'd1 << position) - 4'd1))) ||
                      (error_valid && (error_age < 3'd6) && ((here_base + 10'(position) - error_position) <= length));
-      starting[position] = (skip[position] || training_one[position] || training_two[position]) && !own_kind_before && !error_before;
+      if (position == 0) begin
+        before_seen = older_valid;
+        before_value = older_value;
+        before_control = older_control;
+      end else begin
+        before_seen = 1'b1;
+        before_value = byte_value[position - 1];
+        before_control = byte_control[position - 1];
+      end
+      run_before = skip[position] ? (before_control && (before_value == 8'h1C)) :
+                   training_one[position] ? (!before_control && (before_value == 8'h4A)) :
+                   (!before_control && (before_value == 8'h45));
+      starting[position] = (skip[position] || training_one[position] || training_two[position]) && !own_kind_before &&
+                           !error_before && before_seen && !run_before;
       starting_kind[position] = kind;
       if (comma[position]) begin
         newest_kind = kind;

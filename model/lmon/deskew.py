@@ -1,9 +1,10 @@
 """Ordered-set counting, lane alignment and the deskewed word stream.
 
 We model this part at transaction level, with each lane byte stamped with the
-cycle of its FIFO write. A SKIP, TS1 or TS2 is an alignment start unless a set
-of its own kind or a flagged byte lies within its length before its COM. A
-start is recorded with the word after its COM and stays usable until the lane
+cycle of its FIFO write. A SKIP, TS1 or TS2 is an alignment start only if the
+byte before its COM was written since the lane's last lock change and is not
+the last byte of a set of its kind, and no set of its own kind, no unknown set
+and no flagged byte lies within its length before its COM. A start is recorded with the word after its COM and stays usable until the lane
 has written USABLE_WORDS words from the one that holds the COM. Each lane keeps
 its latest start of each kind, and alignment is taken in the first cycle in
 which all four lanes hold a usable start of one kind.
@@ -27,6 +28,8 @@ ALIGNMENT_MARGIN = 2
 # was written
 OUT_OF_STEP_DOUBT = 5
 SET_LENGTH = {"SKIP": 4, "TS1": TS_LENGTH, "TS2": TS_LENGTH}
+# last byte of a set of each kind (value, control)
+RUN_END = {"SKIP": (SKP, True), "TS1": (TS1_FILL, False), "TS2": (TS2_FILL, False)}
 # kinds in the order in which alignment takes them when several qualify
 KINDS = ("SKIP", "TS1", "TS2")
 # lane events after which a lane forgets its last ordered set and its starts
@@ -93,21 +96,26 @@ def count_ordered_sets(records, counters):
         last = None
         flagged = None
         segment = 0
+        # first byte written since the lane's last lock change
+        since = 0
         for index in range(len(record.values)):
             while segment < record.segments[index]:
                 if _ending(record, segment) in FORGETTING:
                     last = None
                     flagged = None
+                    since = index
                 segment += 1
             if _is_start(record, index) and _recorded(record, index) is not None:
                 kind = _classify(record, lane, index)
                 if kind is not None:
                     counters.add(4 + lane, BANK_B_INDEX[kind])
                     length = SET_LENGTH.get(kind)
-                    own_kind = last is not None and last[0] == kind and index - last[1] <= length
+                    own_kind = last is not None and last[0] in (kind, "UNKNOWN") and index - last[1] <= length
                     damaged = flagged is not None and index - flagged <= length
+                    run_before = (index > since and
+                                  (record.values[index - 1], record.controls[index - 1]) == RUN_END.get(kind))
                     last = (kind, index)
-                    if kind != "UNKNOWN" and not own_kind and not damaged:
+                    if kind != "UNKNOWN" and not own_kind and not damaged and index > since and not run_before:
                         expiry = WORD_BYTES * (index // WORD_BYTES + USABLE_WORDS)
                         until = record.stamps[expiry] if expiry < len(record.values) else float("inf")
                         lane_starts.append(Start(kind, index, _recorded(record, index), until))
