@@ -482,14 +482,19 @@ an unknown ordered set. A COM in a lane's last canonical word before it loses
 lock is not classified.
 
 Each lane's canonical words are written into its own 128-word FIFO. A SKIP, TS1
-or TS2 is a start unless a set of its own kind, or a byte with the error flag,
-lies within the set's length before its COM (4 bytes for a SKIP, 16 for a TS1 or
-TS2). In a run of identical sets only the first is therefore a start, such as
-the first TS1 and the first TS2 of link training, and a damaged set does not
-make the next one a start. Unknown ordered sets are never starts, and one that
-lies between two sets of a kind ends their run. A start is recorded when the
-word after its COM is written, and each lane keeps the position (word and byte)
-of its latest start of each kind.
+or TS2 is a start when the byte before its COM was received after the lane's
+last lock change and is not the last byte of a set of the same kind (SKP for a
+SKIP, data 0x4A for a TS1, data 0x45 for a TS2), and no set of its own kind, no
+unknown ordered set and no byte with the error flag lies within the set's length
+before its COM (4 bytes for a SKIP, 16 for a TS1 or TS2). In a run of identical
+sets only the first is therefore a start, such as the first TS1 and the first
+TS2 of link training. A set of the run that is flagged or reads as unknown on
+one lane does not make the set after it a start. A lane that locks within a
+run, or on which the run's first set is damaged, has no start for that run, so
+the lanes then align on the first set of the next kind (the first TS2 of
+training) rather than on different sets of one run. Unknown ordered sets are
+never starts. A start is recorded when the word after its COM is written, and
+each lane keeps the position (word and byte) of its latest start of each kind.
 
 While unaligned, a start is usable from the cycle after it is recorded, as long
 as the word that holds its COM is among the lane's 14 newest words. Alignment is
@@ -501,9 +506,9 @@ canonical words (40 bytes) at any bit and byte offset in either encoding,
 because the earliest lane's start is then at most 12 words old when the latest
 lane records its own, and the 64b/66b word buffer adds up to two words of block
 phase. With different valid patterns the difference in words written between the
-lanes counts against the same window. Starts of one kind on a lane must follow
-each other by more than the skew, or the earliest lane replaces its start before
-the latest lane records the matching one. When a clear falls between the
+lanes counts against the same window. Runs of one kind must begin more than the
+skew apart, or the earliest lane replaces its start before the latest lane
+records the matching one. When a clear falls between the
 earliest and the latest lane's starts of one set, the latest lane's start is
 paired with the earliest lane's next one unless starts of that kind are more
 than the skew plus 12 words apart (plus 14 in 64b/66b).
@@ -511,9 +516,9 @@ than the skew plus 12 words apart (plus 14 in 64b/66b).
 Losing alignment, for any cause, and an overflow (a word-buffer drop at any
 time, or a FIFO overflow while aligned) clear the recorded starts of all four
 lanes, so a new alignment needs new starts on every lane. A lock change on a
-lane clears that lane's own starts and its last ordered set, so its first set
-after lock is a start, and the other lanes keep theirs. A start recorded in the
-cycle of a clear is cleared with it.
+lane clears that lane's own starts and everything it has received, and the
+other lanes keep theirs. A start recorded in the cycle of a clear is cleared
+with it.
 
 While aligned, one word per lane is read in each cycle in which every lane's
 FIFO holds an unread word, and two reads make one 256-bit deskewed word in which

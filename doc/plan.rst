@@ -134,9 +134,12 @@ Deskew
 Each lane's canonical words enter the lane's 128x64 FIFO at up to one word per
 cycle. Ordered sets are found and classified on the write side, per lane, once
 the word after the COM has arrived, and are counted in bank B. Each lane records
-its latest SKIP, TS1 and TS2 start. A set is no start when a set of its own kind
-or a flagged byte lies within its length before it, so a run of training sets
-gives one start per lane, also after a bit error in the run. Alignment places
+its latest SKIP, TS1 and TS2 start. A set is no start when the byte before it
+was not received since lock or ends a set of its kind, or when a set of its own
+kind, an unknown set or a flagged byte lies within its length before it. A run
+of training sets then gives one start per lane, its first set, and none on a
+lane that locks within the run or on which that set is damaged, so such a lane
+waits for the next kind. Alignment places
 the four read pointers, with byte offsets, on the starts of one kind once all
 four lanes hold one within their last 14 words, which covers a skew of ten
 canonical words. Pairing by kind keeps a SKIP next to a training set from

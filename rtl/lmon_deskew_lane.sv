@@ -3,8 +3,8 @@
 // has arrived, so the three bytes after the COM are always at hand. A set is a start only if the byte before
 // its COM was written since the lane's lock change and is not the last byte of a set of its kind, and no set
 // of its own kind, no unknown set and no byte with the error flag lies within its length before its COM. In a
-// run of identical sets only the first is then a start, and a lane that locks within a run, or whose set of
-// the run is damaged or read as unknown, has no start of that kind until the next run.
+// run of identical sets only the first is then a start. A lane that locks within a run, or whose first set
+// of the run is damaged, has none for that run.
 module lmon_deskew_lane #(
   parameter logic [7:0] LANE = 8'd0
 ) (
