@@ -4,6 +4,7 @@ import unittest
 
 from lmon import aligner
 from lmon import cases
+from lmon import code64b66b
 from lmon import code8b10b
 from lmon import counters as cnt
 from lmon import crc
@@ -631,6 +632,21 @@ class EndToEndTest(unittest.TestCase):
         self.assertEqual(values.get(2, cnt.DISPARITY_ERROR), 1)
         self.assertEqual(values.get(cnt.VL_PACKETS, 2), 1)
 
+    def test_wire_flip_reaches_three_payload_bits(self):
+        link = tx.Link(tx.ENCODING_64B66B, 9)
+        link.idle(64)
+        link.ordered_set("TS1")
+        link.idle(64)
+        clean = tx.serialize_64b66b(link, 2, 0, 0x5A5)
+        link.flip(4 * 65 + 2, 0)
+        flipped = tx.serialize_64b66b(link, 2, 0, 0x5A5)
+        payloads = []
+        for bits in (clean, flipped):
+            payload = [int(bits[66 * block + n]) for block in range(len(bits) // 66) for n in range(2, 66)]
+            payloads.append(code64b66b.Scrambler(0x5A5).descramble(payload))
+        self.assertEqual(sum(a != b for a, b in zip(clean, flipped)), 1)
+        self.assertEqual([n for n, (a, b) in enumerate(zip(*payloads)) if a != b], [8 * 65, 8 * 65 + 39, 8 * 65 + 58])
+
     def check(self, result, skips):
         values = result.counters
         self.assertEqual(result.hazards, [])
@@ -696,6 +712,39 @@ class CaseTest(unittest.TestCase):
             self.assertEqual(sum(values.get(cnt.VL_PACKETS, index) for index in range(16)), details["sent"]["data"])
             self.assertEqual(values.get(*cnt.FRAMING_ERROR), 0)
             self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), gained)
+
+    def test_relock_of_the_earliest_lane_counts_every_packet(self):
+        stimulus, details = cases.CASES["relockearly"]()
+        result = monitor.run(stimulus)
+        values = result.counters
+        rounds = len(cases.EARLY_RELOCK_ROUNDS)
+        early = cases.EARLY_LANE
+        self.assertEqual(sum(values.get(cnt.VL_PACKETS, index) for index in range(16)), details["sent"]["data"])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(values.get(early, cnt.LOCK_LOST), rounds)
+        # the lane locks on the commas of TS1 1 to 4 and sees none of those sets
+        others = [lane for lane in range(4) if lane != early]
+        for lane in others:
+            self.assertEqual(values.get(4 + early, cnt.TS1), values.get(4 + lane, cnt.TS1) - 4 * rounds)
+        self.assertEqual(values.get(*cnt.FRAMING_ERROR), 0)
+        self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), rounds + 1)
+        self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)], [0] * 4)
+
+    def test_flipped_lane_number_in_64b66b_training_counts_every_packet(self):
+        stimulus, details = cases.CASES["tsflip64"]()
+        result = monitor.run(stimulus)
+        values = result.counters
+        rounds = len(cases.FLIP_ROUNDS)
+        flipped = [early for early, _ in cases.FLIP_ROUNDS]
+        self.assertEqual(sum(values.get(cnt.VL_PACKETS, index) for index in range(16)), details["sent"]["data"])
+        self.assertEqual(result.hazards, [])
+        self.assertEqual([values.get(4 + lane, cnt.UNKNOWN_ORDERED_SET) for lane in range(4)],
+                         [flipped.count(lane) for lane in range(4)])
+        self.assertEqual(values.get(*cnt.FRAMING_ERROR), 0)
+        self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), rounds + 1)
+        # only the late lane's missing COMs are out of step
+        self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)],
+                         [rounds if lane == cases.LATE_LANE else 0 for lane in range(4)])
 
     def test_minpkt_has_two_ends_in_a_word(self):
         stimulus, _ = cases.minpkt()

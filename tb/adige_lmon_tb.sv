@@ -1268,6 +1268,8 @@ module adige_lmon_tb;
         test_counts("relockmid", "relock in a TS1 run counters", "relockmid peer reports");
         next_case("relocklate");
         test_counts("relocklate", "relock before the TS2 run counters", "relocklate peer reports");
+        next_case("relockearly");
+        test_counts("relockearly", "relock of the earliest lane in a TS1 run counters", "relockearly peer reports");
       end
       "snapshots": test_snapshots();
       "resets": test_resets();
@@ -1277,6 +1279,8 @@ module adige_lmon_tb;
         test_counts("skew", "ten-word skew 8b/10b counters", "skew peer reports");
         next_case("skew64");
         test_counts("skew64", "ten-word skew 64b/66b counters", "skew64 peer reports");
+        next_case("tsflip64");
+        test_counts("tsflip64", "flipped lane number in a 64b/66b TS1 counters", "tsflip64 peer reports");
       end
       "ahb": begin
         test_ahb();

@@ -1210,10 +1210,10 @@ def lose_alignment(link, lane):
     link.idle(24)
 
 
-def after_training(build, packets):
-    """Short data packets with a SKIP after every 20, then mixed traffic."""
+def after_training(build, packets, lengths=(6, 7, 8, 12, 16)):
+    """Data packets of the given PktLen with a SKIP after every 20, then mixed traffic."""
     for n in range(packets):
-        build.data(TRACKED[n % 4], build.random.choice((6, 7, 8, 12, 16)))
+        build.data(TRACKED[n % 4], build.random.choice(lengths))
         if n % TRAINING_SKIP_EVERY == TRAINING_SKIP_EVERY - 1:
             build.link.ordered_set("SKIP")
     build.traffic(100, vls=TRACKED, flow_every=3)
@@ -1410,6 +1410,50 @@ def relock_late():
     return _finish(build)
 
 
+# lane 1 earliest, lanes 0, 2 and 3 late by 200, 235 and 267 bits
+EARLY_LANE_SKEWS = [(20, 3), (0, 3), (23, 8), (27, 0)]
+EARLY_LANE = 1
+# symbols added to the late lanes before each round's training, and the byte of lane 1's word where the TS1 run starts
+EARLY_RELOCK_ROUNDS = ((0, 0), (5, 2), (7, 3))
+# idle lane bytes ahead of the lock loss, so that the late lanes carry no packet near the drop
+EARLY_RELOCK_LEAD = 160
+RELOCK_IDLE_WORDS = 15
+TRAINING_PACKETS = 200
+# 26 to 122 bytes
+LONG_PACKETS = range(6, 31)
+
+
+def relock_early():
+    """The earliest lane, 200 to 387 bits ahead of the others, loses lock in idle,
+    which drops alignment, and relocks on the first four TS1 of the next run, so
+    that its first set after lock is TS1 5. That set follows a TS1 and is no start,
+    and alignment must take the first TS2."""
+    build = _begin(EARLY_LANE_SKEWS, 2828)
+    link = build.link
+    for symbols, offset in EARLY_RELOCK_ROUNDS:
+        link.pad(8)
+        link.idle(EARLY_RELOCK_LEAD)
+        start = len(link)
+        link.idle(16)
+        lose_lock(link, start, EARLY_LANE)
+        for lane in range(4):
+            if symbols and lane != EARLY_LANE:
+                link.insert(len(link) + lane, symbols)
+        link.idle(4 * RELOCK_IDLE_WORDS + offset)
+        training_sets(link, "TS1")
+        training_sets(link, "TS2")
+        after_training(build, TRAINING_PACKETS, LONG_PACKETS)
+    stimulus, details = _finish(build)
+
+    bits = [10 * symbols + loose for symbols, loose in EARLY_LANE_SKEWS]
+    added = 0
+    late = []
+    for symbols, _ in EARLY_RELOCK_ROUNDS:
+        added += symbols
+        late.append([bits[lane] + 10 * added - bits[EARLY_LANE] for lane in range(4) if lane != EARLY_LANE])
+    return stimulus, dict(details, **{"lanes 0, 2 and 3 late by (bits)": late})
+
+
 SKIP_SPACING_WORDS = 25
 SKEW_IDLE_INTERVALS = 3
 
@@ -1487,6 +1531,44 @@ def skew64():
     return stimulus, {"sent": build.link.sent}
 
 
+# lane 3 330, 297 and 269 bits behind lanes 0, 1 and 2
+LATE_LANE_64B66B = [(5, 0x2D5A3C1F00B), (38, 0x17E4A9), (66, 0x3A0F55C2E1), (335, 0x1C4B)]
+LATE_LANE = 3
+# early lane whose second TS1 takes the flipped bit, and the first TS1's byte in a lane block
+FLIP_ROUNDS = ((0, 0), (1, 3), (2, 6))
+# lane number of the set, and its bit 0
+FLIP_BYTE = 1
+FLIP_BIT = 0
+
+
+def flipped_training64():
+    """Lane 3 is eight to ten canonical words late. After each lost alignment,
+    bit 0 of the lane number of an early lane's second TS1 is inverted on the
+    wire, so that set is an unknown ordered set. The TS1 after it follows an
+    unknown set and is no start, and alignment must take the first TS1."""
+    build = Build(tx.ENCODING_64B66B, 2929, skews=LATE_LANE_64B66B)
+    link = build.link
+    link.idle(8 * LOCK_IDLE_BLOCKS)
+    spaced_skips(build, SKEW_IDLE_INTERVALS, traffic=False)
+    for vl in TRACKED:
+        build.flow_control(vl)
+    build.traffic(300, vls=TRACKED, flow_every=3)
+    for early, offset in FLIP_ROUNDS:
+        lose_alignment(link, LATE_LANE)
+        link.idle(64)
+        link.pad(8)
+        link.idle(offset)
+        second = training_sets(link, "TS1")[1]
+        link.flip(second + 4 * FLIP_BYTE + early, FLIP_BIT)
+        training_sets(link, "TS2")
+        after_training(build, TRAINING_PACKETS, LONG_PACKETS)
+    build.tail()
+    stimulus = tx.Stimulus(tx.ENCODING_64B66B)
+    build.send(stimulus, tx.window_limit)
+    late = [LATE_LANE_64B66B[LATE_LANE][0] - LATE_LANE_64B66B[early][0] for early, _ in FLIP_ROUNDS]
+    return stimulus, {"lane 3 late by (bits)": late, "sent": build.link.sent}
+
+
 CREDIT_STORM_WORDS = 400
 
 
@@ -1538,7 +1620,9 @@ CASES = {
     "skipnext": skip_next_to_training,
     "relockmid": relock_mid_run,
     "relocklate": relock_late,
+    "relockearly": relock_early,
     "skew": skew,
     "skew64": skew64,
+    "tsflip64": flipped_training64,
     "creditstorm": credit_storm,
 }

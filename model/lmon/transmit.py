@@ -30,6 +30,7 @@ class Link:
         self.faults = {}
         self.slips = {}
         self.inserts = {}
+        self.flips = {}
         self.blocks_sent = [0] * 16
         self.sent = {"data": 0, "link": 0, "ordered sets": 0}
 
@@ -184,6 +185,11 @@ class Link:
         the lane falls behind the others by as many bytes (8b/10b only)."""
         self.inserts[position] = symbols
 
+    def flip(self, position, bit):
+        """Bit `bit` of this stream byte is inverted on the wire after scrambling
+        (64b/66b only). The descrambler then also inverts the bits 39 and 58 after it."""
+        self.flips[position] = bit
+
     def lane(self, lane):
         return self.values[lane::4], self.controls[lane::4]
 
@@ -235,6 +241,9 @@ def serialize_64b66b(link, lane, prefix_bits, seed):
         positions = [4 * j + lane for j in range(8 * block, 8 * block + 8)]
         kinds = {link.faults.get(position) for position in positions}
         bits = code64b66b.block_bits(block_values, control or "block" in kinds, scrambler)
+        for byte, position in enumerate(positions):
+            if position in link.flips:
+                bits[2 + 8 * byte + link.flips[position]] ^= 1
         if "header" in kinds:
             bits[0:2] = [bits[0], bits[0]]
         parts.append("".join(str(bit) for bit in bits[remove:]))
