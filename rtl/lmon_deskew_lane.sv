@@ -202,8 +202,9 @@ module lmon_deskew_lane #(
       logic       run_before;
       kind = skip[position] ? KIND_SKIP : training_one[position] ? KIND_TS1 : training_two[position] ? KIND_TS2 : KIND_UNKNOWN;
       length = skip[position] ? 10'd4 : 10'd16;
-      own_kind_before = last_valid && (last_age < 3'd6) && ((last_kind == kind) || (last_kind == KIND_UNKNOWN)) &&
-                        ((here_base + 10'(position) - last_position) <= length);
+      own_kind_before = (|(unknown & ((4'd1 << position) - 4'd1))) ||
+                        (last_valid && (last_age < 3'd6) && ((last_kind == kind) || (last_kind == KIND_UNKNOWN)) &&
+                         ((here_base + 10'(position) - last_position) <= length));
       error_before = (|(byte_flagged & ((4'd1 << position) - 4'd1))) ||
                      (error_valid && (error_age < 3'd6) && ((here_base + 10'(position) - error_position) <= length));
       if (position == 0) begin

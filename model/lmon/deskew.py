@@ -4,10 +4,11 @@ We model this part at transaction level, with each lane byte stamped with the
 cycle of its FIFO write. A SKIP, TS1 or TS2 is an alignment start only if the
 byte before its COM was written since the lane's last lock change and is not
 the last byte of a set of its kind, and no set of its own kind, no unknown set
-and no flagged byte lies within its length before its COM. A start is recorded with the word after its COM and stays usable until the lane
-has written USABLE_WORDS words from the one that holds the COM. Each lane keeps
-its latest start of each kind, and alignment is taken in the first cycle in
-which all four lanes hold a usable start of one kind.
+and no flagged byte lies within its length before its COM. A start is recorded
+with the word after its COM and stays usable until the lane has written
+USABLE_WORDS words from the one that holds the COM. Each lane keeps its latest
+start of each kind, and alignment is taken in the first cycle in which all four
+lanes hold a usable start of one kind.
 """
 
 from . import counters as cnt
@@ -109,13 +110,16 @@ def count_ordered_sets(records, counters):
                 kind = _classify(record, lane, index)
                 if kind is not None:
                     counters.add(4 + lane, BANK_B_INDEX[kind])
-                    length = SET_LENGTH.get(kind)
-                    own_kind = last is not None and last[0] in (kind, "UNKNOWN") and index - last[1] <= length
-                    damaged = flagged is not None and index - flagged <= length
-                    run_before = (index > since and
-                                  (record.values[index - 1], record.controls[index - 1]) == RUN_END.get(kind))
+                    start = False
+                    if kind != "UNKNOWN":
+                        length = SET_LENGTH[kind]
+                        own_kind = last is not None and last[0] in (kind, "UNKNOWN") and index - last[1] <= length
+                        damaged = flagged is not None and index - flagged <= length
+                        run_before = (index > since and
+                                      (record.values[index - 1], record.controls[index - 1]) == RUN_END[kind])
+                        start = not own_kind and not damaged and index > since and not run_before
                     last = (kind, index)
-                    if kind != "UNKNOWN" and not own_kind and not damaged and index > since and not run_before:
+                    if start:
                         expiry = WORD_BYTES * (index // WORD_BYTES + USABLE_WORDS)
                         until = record.stamps[expiry] if expiry < len(record.values) else float("inf")
                         lane_starts.append(Start(kind, index, _recorded(record, index), until))
