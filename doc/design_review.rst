@@ -587,3 +587,13 @@ simulation of the final netlist (``make xprop``).
      - minor
      - Each is stated in the interface document.
      - ``test=lockslip``, ``test=errors``
+   * - D7
+     - A lane whose run of identical training sets starts at a later set than the other lanes' runs took that set as its start: the earliest lane relocking on the commas of TS1 1 to 4 (8b/10b), or a line error reading an early lane's second TS1 as unknown (64b/66b). Its start was paired with the other lanes' first set, the lanes fell out of step at the end of training, and the packets up to the next SKIP were lost (180 of 200 in every round).
+     - serious
+     - A set is a start only if the byte before its COM was received since the lane's lock change and is not the last byte of a set of its kind, and no unknown set lies within its length before it. Such a lane has no start for that run, and the lanes align on the next kind's first set.
+     - ``test=lockslip``, case relockearly; ``test=encchange``, case tsflip64
+   * - D8
+     - An unknown set whose COM lay earlier in the same lane word as a SKIP's COM left that SKIP a start, against the rule of D7.
+     - minor
+     - Unknown sets earlier in the same word are compared too.
+     - unit probe of the deskew lane
