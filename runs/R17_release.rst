@@ -1,8 +1,8 @@
-==========================================================
-R17: the repaired RTL laid out, release 1.4 (in progress)
-==========================================================
+===============================================================
+R17: the repaired RTL laid out, stopped in global routing
+===============================================================
 
-R17 is the release run of release 1.4: one ``make signoff`` in a fresh clone whose build folder was
+R17 was a release run for release 1.4: one ``make signoff`` in a fresh clone whose build folder was
 empty at the start, with the locked limits beside the clone. Its RTL carries six repairs of release
 1.3's RTL and ECO 1's read grant for bank 13 (``READ_FIRST`` on ``error_bank``), and its target script
 judges clk_core insertion at the latest unscheduled register. This record gives the repairs and their
@@ -246,7 +246,13 @@ deskew.lanes[1].write_side.locked_before's scan input while the repair added buf
     final |       0 |     119 |       25 |      1 |     1 |    +0.0% |    5.327 |   -40883.9 |        0.0 |      0 | parser.u_crc.g_engine\[0\].end_part_q\[24\]$_DFF_P_/D
        1400 |       0 |     946 |            0 |    +0.9% |  -7.697 | -39.061 | deskew.lanes[1].write_side.locked_before$_SDFF_PP0_/SI
 
-Why that scan input does not respond to repair was not found. Not run yet: the rest of global routing,
-detailed routing, the clock trim, the swap ECO, the final report and GDS, sign-off, scan, xprop,
-targets, paths and the views. The run resumes at 12f84e3 in the same build folder, starting again at
-global routing, and this record is completed then.
+That scan input is driven by the QN of g_lane[1].lane.align_8b10b.disparity_errors[0], a register on
+the gated branch of lane 1's 8b/10b aligner, and the same net feeds four gates of the aligner's logic
+(read from the tree stage's database). Why the repair did not buffer the scan input's branch alone was
+not found. Over those iterations the total hold violation fell from -1,582.5 to -39.1 ps, so the repair
+was close to its end. The endpoint's hold, 7.7 ps short of the 15 ps margin, was still positive.
+
+R17 was not resumed. The deskew's start rule changed after it (the interface document, section Ordered
+sets and deskew), so the current RTL is laid out by a new release run, R18, from an empty build folder.
+Not run in R17: the rest of global routing, detailed routing, the clock trim, the swap ECO, the final
+report and GDS, sign-off, scan, xprop, targets, paths and the views.

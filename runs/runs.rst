@@ -195,11 +195,21 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - R16: ECO 1 on release 1.3's layout (not converged)
    * - R17
      - 07cf6f6 (synthesis to scan stitch), 12f84e3 (clock tree on)
-     - clock tree; global routing stopped in its hold repair at the session's end
+     - clock tree; global routing stopped in its hold repair at a session's end, not resumed
      - 125,097 after synthesis; 19,275 scan flops
      - +5.0 at the tree stage; -54.2 at global routing, repaired to +5.3 (placement and global-route wires)
      - SS +12.4 at the tree stage; at global routing 4,773 endpoints, 7.7 ps short of the margin after 1,400 iterations
      - none at global routing
      - not run
      - not run
-     - R17: the repaired RTL laid out, release 1.4 (in progress)
+     - R17: the repaired RTL laid out, stopped in global routing
+   * - R18
+     - 2fac3a4
+     - in progress (release 1.4 run)
+     - to be filled from the run
+     - to be filled from the run
+     - to be filled from the run
+     - to be filled from the run
+     - to be filled from the run
+     - to be filled from the run
+     - R18: the current RTL laid out, release 1.4 (in progress)

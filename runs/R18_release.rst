@@ -1,0 +1,63 @@
+=============================================================
+R18: the current RTL laid out, release 1.4 (in progress)
+=============================================================
+
+R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 2fac3a4 in a
+fresh clone whose build folder was empty at the start, with the locked limits beside the clone, at
+eight threads. Its RTL is R17's with the deskew's new start rule, so this record gives that change and
+its tests, and the flow as far as it has run.
+
+The deskew start rule
+---------------------
+
+R17's rule took, on each lane, the first set of a run of identical sets as that lane saw it. When one
+lane's run started at a later set, its start was paired with the other lanes' first set. Two inputs
+showed it (review row D7):
+
+- 8b/10b: the earliest lane loses lock in idle and relocks on the commas of TS1 1 to 4 while the other
+  lanes are 5 to 9 words later. Its first set after lock, TS1 5, was its start.
+- 64b/66b: one lane 8 to 10 words late, and a line error reads an early lane's second TS1 as an unknown
+  set. The early lane's third TS1 became its start.
+
+The lanes then ran 64 bytes apart through the training sets, fell out of step where the training ended,
+and lost the packets up to the next SKIP (180 of 200 in every round). A set is now a start only if the
+byte before its COM was received since the lane's lock change and is not the last byte of a set of its
+kind, and no unknown set lies within its length before its COM (ec06c59). A lane that locks within a
+run, or whose first set of the run is damaged, then has no start for that run, and the lanes align on
+the first set of the next kind.
+
+Two cases fail on R17's RTL and pass on R18's (bench lines):
+
+.. code-block:: text
+
+   relock of the earliest lane in a TS1 run counters: FAIL (51 of 752)
+     bank 8 index 0 to 3: 136..139, expected 151..154
+   flipped lane number in a 64b/66b TS1 counters: FAIL (51 of 752)
+     bank 8 index 0 to 3: 135..138, expected 150..153
+
+.. list-table::
+   :header-rows: 1
+
+   * - case (run)
+     - input
+     - R17's RTL
+     - R18's RTL
+   * - relockearly (lockslip)
+     - three rounds, the other lanes 200 to 387 bits later
+     - 565 of 625 packets in the model, 51 counters wrong on the RTL
+     - 625 of 625, 752 of 752 counters
+   * - tsflip64 (encchange)
+     - three rounds, one lane 269 to 330 bits late, the flip on lanes 0, 1 and 2 in turn
+     - 564 of 624 packets in the model, 51 counters wrong on the RTL
+     - 624 of 624, one unknown set on each flipped lane, 752 of 752 counters
+
+A unit probe of the deskew lane then found that an unknown set earlier in the same lane word as a SKIP's
+COM did not bar that SKIP (review row D8), and 2fac3a4 compares those too. The same probe showed the
+model stopping with TypeError on an unknown set after another; the model now skips unknown sets before
+that comparison. R18's first start, at ec06c59, was stopped in its clock tree stage when D8 was found,
+and the run began again from an empty build folder at 2fac3a4.
+
+Flow
+----
+
+Not yet written: the run is in progress.
