@@ -596,4 +596,4 @@ simulation of the final netlist (``make xprop``).
      - An unknown set whose COM lay earlier in the same lane word as a SKIP's COM left that SKIP a start, against the rule of D7.
      - minor
      - Unknown sets earlier in the same word are compared too.
-     - unit probe of the deskew lane
+     - ``test=lockslip``, case skipunknown

@@ -730,6 +730,37 @@ class CaseTest(unittest.TestCase):
         self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), rounds + 1)
         self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)], [0] * 4)
 
+    def test_unknown_set_before_a_skip_in_one_lane_word(self):
+        stimulus, details = cases.CASES["skipunknown"]()
+        result = monitor.run(stimulus)
+        values = result.counters
+        damaged = cases.UNKNOWN_SKIP_LANE
+        self.assertEqual(result.hazards, [])
+        self.assertEqual(sum(values.get(cnt.VL_PACKETS, index) for index in range(16)), details["sent"]["data"])
+
+        # COM, COM in bytes 0 and 1 of one lane word, and no SKIP start there
+        records, _, _ = monitor.receive(stimulus, cnt.Counters())
+        record = records[damaged]
+        pairs = [index for index in range(len(record.values) - 1)
+                 if all(record.controls[n] and record.values[n] == pk.COM for n in (index, index + 1))]
+        self.assertEqual(len(pairs), 1)
+        self.assertEqual(pairs[0] % deskew.WORD_BYTES, 0)
+        starts = deskew.count_ordered_sets(records, cnt.Counters())
+        self.assertNotIn(pairs[0] + 1, [start.index for start in starts[damaged]])
+
+        self.assertEqual([values.get(4 + lane, cnt.UNKNOWN_ORDERED_SET) for lane in range(4)],
+                         [int(lane == damaged) for lane in range(4)])
+        self.assertEqual(values.get(*cnt.ALIGNMENT_GAINED), 2)
+        self.assertEqual(values.get(*cnt.ALIGNMENT_LOST), 1)
+        self.assertEqual([values.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)], [1, 0, 0, 0])
+
+        # without the extra COM the SKIP is a start, and the next SKIP puts lane 2 out of step
+        plain = monitor.run(cases.unknown_before_skip(extra_com=False)[0]).counters
+        self.assertEqual(plain.get(*cnt.ALIGNMENT_GAINED), 3)
+        self.assertEqual(plain.get(*cnt.ALIGNMENT_LOST), 2)
+        self.assertEqual([plain.get(4 + lane, cnt.OUT_OF_STEP) for lane in range(4)],
+                         [int(lane in (0, damaged)) for lane in range(4)])
+
     def test_flipped_lane_number_in_64b66b_training_counts_every_packet(self):
         stimulus, details = cases.CASES["tsflip64"]()
         result = monitor.run(stimulus)

@@ -1270,6 +1270,8 @@ module adige_lmon_tb;
         test_counts("relocklate", "relock before the TS2 run counters", "relocklate peer reports");
         next_case("relockearly");
         test_counts("relockearly", "relock of the earliest lane in a TS1 run counters", "relockearly peer reports");
+        next_case("skipunknown");
+        test_counts("skipunknown", "unknown set before a SKIP in one lane word counters", "skipunknown peer reports");
       end
       "snapshots": test_snapshots();
       "resets": test_resets();

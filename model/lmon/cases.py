@@ -1454,6 +1454,41 @@ def relock_early():
     return stimulus, dict(details, **{"lanes 0, 2 and 3 late by (bits)": late})
 
 
+# lanes 1, 2 and 3 late by 53, 88 and 35 bits
+UNKNOWN_SKIP_SKEWS = [(0, 3), (5, 6), (9, 1), (3, 8)]
+UNKNOWN_SKIP_LANE = 2
+# idle lane bytes between the sets, more than the 14 words in which a start is usable
+UNKNOWN_SKIP_GAP = 64
+UNKNOWN_SKIP_PACKETS = 60
+
+
+def unknown_before_skip(extra_com=True):
+    """While unaligned, lane 2 takes a COM in the idle byte right before its COM
+    of a SKIP and sees COM, COM, SKP, SKP, SKP, both COMs in bytes 0 and 1 of one
+    lane word. The first COM is an unknown set within the SKIP's length, so that
+    SKIP is no start on lane 2. The next SKIP has no COM on lane 2, and alignment
+    must take the SKIP after it. A design that takes the first SKIP aligns on it
+    and loses alignment at the next one."""
+    build = _begin(UNKNOWN_SKIP_SKEWS, 3030)
+    link = build.link
+    lose_alignment(link, 0)
+    link.idle(UNKNOWN_SKIP_GAP)
+    link.pad(8)
+    start = link.ordered_set("SKIP")
+    if extra_com:
+        link.values[start - 4 + UNKNOWN_SKIP_LANE] = pk.COM
+        link.controls[start - 4 + UNKNOWN_SKIP_LANE] = True
+    link.idle(UNKNOWN_SKIP_GAP)
+    lose_alignment(link, UNKNOWN_SKIP_LANE)
+    link.idle(UNKNOWN_SKIP_GAP)
+    link.pad(8)
+    link.ordered_set("SKIP")
+    link.idle(24)
+    after_training(build, UNKNOWN_SKIP_PACKETS)
+    stimulus, details = _finish(build)
+    return stimulus, dict(details, **{"damaged SKIP at stream byte": start})
+
+
 SKIP_SPACING_WORDS = 25
 SKEW_IDLE_INTERVALS = 3
 
@@ -1621,6 +1656,7 @@ CASES = {
     "relockmid": relock_mid_run,
     "relocklate": relock_late,
     "relockearly": relock_early,
+    "skipunknown": unknown_before_skip,
     "skew": skew,
     "skew64": skew64,
     "tsflip64": flipped_training64,
