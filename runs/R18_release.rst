@@ -52,7 +52,17 @@ Two cases fail on R17's RTL and pass on R18's (bench lines):
      - 624 of 624, one unknown set on each flipped lane, 752 of 752 counters
 
 A unit probe of the deskew lane then found that an unknown set earlier in the same lane word as a SKIP's
-COM did not bar that SKIP (review row D8), and 2fac3a4 compares those too. The same probe showed the
+COM did not bar that SKIP (review row D8), and 2fac3a4 compares those too. The case skipunknown
+(lockslip run, b36fa15) fails on ec06c59's lane and passes on 2fac3a4's:
+
+.. code-block:: text
+
+   CHECK unknown set before a SKIP in one lane word counters FAIL at 145695.2 ns: bank 4 index 12 copy 0: 2, expected 1
+   CHECK unknown set before a SKIP in one lane word counters FAIL at 145743.2 ns: bank 4 index 13 copy 0: 3, expected 2
+   CHECK unknown set before a SKIP in one lane word counters FAIL at 146847.2 ns: bank 6 index 4 copy 0: 1, expected 0
+
+The case was added after R18 started, so the bench of R18's own sign-off run at 2fac3a4 does not play
+it. The RTL is the same. The same probe showed the
 model stopping with TypeError on an unknown set after another; the model now skips unknown sets before
 that comparison. R18's first start, at ec06c59, was stopped in its clock tree stage when D8 was found,
 and the run began again from an empty build folder at 2fac3a4.
