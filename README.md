@@ -98,8 +98,8 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-Dry runs in a fresh clone with an empty HOME passed in 30.8 minutes at 6f97670, beside three
-clock-tree trials, and in 32.1 minutes at 12f84e3, beside R17's global routing; with the machine to
+Dry runs in a fresh clone with an empty HOME passed in 29.5 minutes at 6a12270 and in 37.1 minutes at
+8e46cb5, each beside R18's synthesis, placement and clock tree at eight threads; with the machine to
 itself earlier dry runs took 16 to 21 minutes. The later commits change documents and run records only.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
