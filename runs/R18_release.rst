@@ -70,4 +70,30 @@ and the run began again from an empty build folder at 2fac3a4.
 Flow
 ----
 
-Not yet written: the run is in progress.
+Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
+(R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
+40 new flops are the deskew lanes' copy of the byte before a word. The clock tree stage took 46 minutes
+and inserted 1,961 hold buffers against 1,038 endpoints. Its clock report, with placement wires:
+
+.. code-block:: text
+
+   SS
+   FAIL insertion at the latest unscheduled register (ps)              373.0  <= 350.0
+   PASS skew at unscheduled registers (ps)                              57.1  <= 80.0
+   INFO latest deskew.read_index[6]$_DFFE_PP_/CLK 373.0 ps, earliest g_lane[0].lane.align_8b10b.decode_comma_at[3]$_DFF_P_/CLK 315.9 ps
+   INFO mean 340.4 ps, earliest -24.5 and latest +32.7 ps against it
+   FAIL deskew.lanes\[0\].write_side.fifo.sram/rclk, unscheduled       +16.9  +0 +-15.0
+   INFO clk_core setup WNS      5.2 ps  TNS        0.0 ps  0 failing endpoints
+   INFO clk_core hold  WNS     12.6 ps  TNS        0.0 ps  0 failing endpoints
+   FF
+   INFO insertion 239.7 ps at the latest register, skew 53.0 ps (limits apply at SS)
+   INFO clk_core hold  WNS    -25.0 ps  TNS    -4186.5 ps  675 failing endpoints
+
+Every bank SRAM and every result group is within plan at SS. The latest register is the same as in
+R17's tree stage (358.7 ps there, +20.7 against a mean of 338.1), but lane 0's FIFO read clock arrives
+16.9 ps after the mean and the deskew's read-address registers, which the tree moves onto their FIFO's
+clock buffer, 32.7 ps after it. The clock trim after routing changes only the bank SRAMs' and the result
+groups' sub-trees, so this branch keeps its place until sign-off's extraction judges it. R15's tree stage
+read its mean 27.3 ps above that extraction.
+
+Global routing started at 20:13.
