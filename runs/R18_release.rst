@@ -92,8 +92,19 @@ and inserted 1,961 hold buffers against 1,038 endpoints. Its clock report, with 
 Every bank SRAM and every result group is within plan at SS. The latest register is the same as in
 R17's tree stage (358.7 ps there, +20.7 against a mean of 338.1), but lane 0's FIFO read clock arrives
 16.9 ps after the mean and the deskew's read-address registers, which the tree moves onto their FIFO's
-clock buffer, 32.7 ps after it. The clock trim after routing changes only the bank SRAMs' and the result
-groups' sub-trees, so this branch keeps its place until sign-off's extraction judges it. R15's tree stage
-read its mean 27.3 ps above that extraction.
+clock buffer, 32.7 ps after it. The path to that register, read from the tree stage's database at SS:
+
+.. code-block:: text
+
+   SINK deskew.read_index\[6\]$_DFFE_PP_ 373.0 ps
+      <- clk_sched_sram19576                                 BUFx12_ASAP7_75t_L   out 353.1 ps  fanout 9  at 20.6 160.7
+      <- clkbuf_5_11_0_control.config_crossing.dst_clk_regs  BUFx12_ASAP7_75t_SL  out 291.2 ps  fanout 5  at 31.4 126.6
+      <- clkbuf_3_2_0_control.config_crossing.dst_clk_regs   BUFx12_ASAP7_75t_SL  out 255.4 ps  fanout 4  at 49.1 116.9
+
+The schedule hung lane 0's FIFO buffer on a level-5 tap 35 um away, and the buffer then took 62 ps with
+its wire to the FIFO's corner of the die, where the read-index registers follow it 20 ps later over
+their leaf wire. The clock trim after routing changes only the bank SRAMs' and the result groups'
+sub-trees, so this branch keeps its place until sign-off's extraction judges it. R15's tree stage read
+its mean 27.3 ps above that extraction.
 
 Global routing started at 20:13.
