@@ -30,6 +30,7 @@ FLOW_STAMP_place = $(FLOW_SOURCE)/place.tcl
 FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
 FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
+FLOW_STAMP_grt = $(FLOW_SOURCE)/grt.tcl
 
 FLOW_STAMP_trim = $(addprefix $(FLOW_SOURCE)/,clock_trim.tcl eco_apply.tcl config_route.mk flow.mk) $(FLOW_SDC)
 FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_apply.tcl config_route.mk) $(FLOW_SDC)
@@ -132,8 +133,8 @@ final: $(FLOW_FINAL_RESULTS)/6_final.gds
 $(FLOW_SCAN_RESULTS)/4_cts.odb: $(FLOW_SCAN_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_ORFS_ROUTE) do-cts
 
-$(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb
-	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-grt
+$(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/grt.tcl do-grt
 
 $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
