@@ -2,10 +2,11 @@
 R18: the current RTL laid out, release 1.4 (in progress)
 =============================================================
 
-R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 2fac3a4 in a
+R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 738c0b1 in a
 fresh clone whose build folder was empty at the start, with the locked limits beside the clone, at
 eight threads. Its RTL is R17's with the deskew's new start rule, so this record gives that change and
-its tests, and the flow as far as it has run.
+its tests, and the flow as far as it has run. A first build of the same RTL at 2fac3a4 reached global
+routing, where the stock hold repair stalled as R17's had, and the hold repair was changed (below).
 
 The deskew start rule
 ---------------------
@@ -70,6 +71,10 @@ and the run began again from an empty build folder at 2fac3a4.
 Flow
 ----
 
+The figures of this section up to global routing are the first build's, at 2fac3a4. No input of
+synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 738c0b1,
+so the release run builds those stages again from the same inputs at the same thread count.
+
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
 40 new flops are the deskew lanes' copy of the byte before a word. The clock tree stage took 46 minutes
@@ -107,4 +112,21 @@ their leaf wire. The clock trim after routing changes only the bank SRAMs' and t
 sub-trees, so this branch keeps its place until sign-off's extraction judges it. R15's tree stage read
 its mean 27.3 ps above that extraction.
 
-Global routing started at 20:13.
+Global routing had no overflow (27.35% of the resources in use) and repaired setup from -40.7 ps (288
+endpoints) to +5.2 ps. Hold repair then found 5,086 endpoints, WNS -41.3 ps against the 15 ps margin.
+By iteration 960 it had brought all but two to the margin, and from there to iteration 1,950 it stood
+still while it added a buffer an iteration:
+
+.. code-block:: text
+
+   Total          5105443       1396087           27.35%             0 /  0 /  0
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -40.659 |   -43139.8 |    -2307.4 |    288 | parser.carry_long_q$_DFFE_PP_/D
+    final |       0 |     209 |      131 |      3 |    23 |    +0.1% |    5.208 |   -40792.1 |        0.0 |      0 | ...
+          0 |       0 |       0 |            0 |    +0.0% | -41.259 | -7232.914 | control.config_crossing.dst_request[2]$_DFFE_PP_/D
+        960 |       0 |    1993 |            0 |    +0.7% |  -2.649 |  -4.659 | g_lane[0].lane.entry_word[627]$_DFFE_PP_/SI
+       1950 |       0 |    2995 |            0 |    +1.0% |  -2.649 |  -4.659 | g_lane[0].lane.entry_word[627]$_DFFE_PP_/SI
+
+R17 had done the same at 7.7 ps short. The repair would have gone on to its buffer limit, a fifth of
+the instances, so the stage was stopped. From 738c0b1, global routing repairs setup as before and hold
+in rounds of 100 iterations (flow/grt.tcl), and stops once a round lowers the total shortfall against
+the margin by less than 1 ps. The first build's tree was routed again with that change as a check.
