@@ -2,7 +2,7 @@
 R18: the current RTL laid out, release 1.4 (in progress)
 =============================================================
 
-R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 738c0b1 in a
+R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 9bfeedc in a
 fresh clone whose build folder was empty at the start, with the locked limits beside the clone, at
 eight threads. Its RTL is R17's with the deskew's new start rule, so this record gives that change and
 its tests, and the flow as far as it has run. A first build of the same RTL at 2fac3a4 reached global
@@ -72,8 +72,8 @@ Flow
 ----
 
 The figures of this section up to global routing are the first build's, at 2fac3a4. No input of
-synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 738c0b1,
-so the release run builds those stages again from the same inputs at the same thread count.
+synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 9bfeedc, so the release run builds those stages again from the same inputs at the same thread
+count.
 
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
@@ -127,6 +127,11 @@ still while it added a buffer an iteration:
        1950 |       0 |    2995 |            0 |    +1.0% |  -2.649 |  -4.659 | g_lane[0].lane.entry_word[627]$_DFFE_PP_/SI
 
 R17 had done the same at 7.7 ps short. The repair would have gone on to its buffer limit, a fifth of
-the instances, so the stage was stopped. From 738c0b1, global routing repairs setup as before and hold
-in rounds of 100 iterations (flow/grt.tcl), and stops once a round lowers the total shortfall against
-the margin by less than 1 ps. The first build's tree was routed again with that change as a check.
+the instances, so the stage was stopped. Global routing now repairs setup as before and hold in rounds
+(flow/grt.tcl), and stops once a round lowers the total shortfall against the margin by less than 1 ps.
+The first form of the rounds (738c0b1) bounded each by -max_iterations 100, which the hold loop ignores:
+its first round on the first build's tree passed iteration 250. A trial on the tree stage's database
+showed that -max_passes 20 does not bound it either, and that -max_buffer_percent 0.1 does, ending the
+call at 137 buffers with RSZ-0060, after which a second call went on (TNS -44,576.7, then -41,227.9 ps).
+From 9bfeedc each round is bounded so, and the release run started again from an empty build folder at
+that commit. The first build's tree was routed again at 9bfeedc as a check of the rounds.

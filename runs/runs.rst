@@ -204,7 +204,7 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - not run
      - R17: the repaired RTL laid out, stopped in global routing
    * - R18
-     - 738c0b1 (a first build at 2fac3a4 to global routing)
+     - 9bfeedc (a first build at 2fac3a4 to global routing)
      - in progress (release 1.4 run)
      - to be filled from the run
      - to be filled from the run

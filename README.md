@@ -116,7 +116,7 @@ starts by the rule of the interface document (section Ordered sets and deskew), 
 unit's error priority from the last pick, and grants bank 13's reads first (`READ_FIRST` on
 `error_bank`). The bench's twelve runs, the model's tests and the mutants pass on it.
 
-Its release run, R18, is one `make signoff SIGNOFF_FLAGS=--record` at 738c0b1 in a fresh clone with the
+Its release run, R18, is one `make signoff SIGNOFF_FLAGS=--record` at 9bfeedc in a fresh clone with the
 locked limits beside it, from an empty build folder, at eight threads. Its run record says how far it
 has got. Until it has passed sign-off, release 1.3 stays the last layout.
 
