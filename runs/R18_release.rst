@@ -72,8 +72,8 @@ Flow
 ----
 
 The figures of this section up to global routing are the first build's, at 2fac3a4. No input of
-synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 9bfeedc, so the release run builds those stages again from the same inputs at the same thread
-count.
+synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 9bfeedc,
+so the release run builds those stages again from the same inputs at the same thread count.
 
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
