@@ -98,9 +98,9 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-Dry runs in a fresh clone with an empty HOME passed in 29.5 minutes at 6a12270 and in 37.1 minutes at
-8e46cb5, each beside R18's synthesis, placement and clock tree at eight threads; with the machine to
-itself earlier dry runs took 16 to 21 minutes. The later commits change documents and run records only.
+Dry runs in a fresh clone with an empty HOME passed in 29.5 minutes at 6a12270, 37.1 at 8e46cb5 and
+32.5 at 73dbb56, each beside R18's layout runs at eight threads; with the machine to itself earlier dry
+runs took 16 to 21 minutes. The later commits change documents and run records only.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
