@@ -235,7 +235,8 @@ Global routing started at 14:34 and was still repairing hold when the session en
 write its database. Its routing had no overflow on any layer (27.3% of the resources in use, 1,024,690 um
 of wire, 127,395 nets), and 8 slew violations were repaired with 16 buffers. Setup started at -54.2 ps
 (error_bank.entry_old[6], 223 endpoints) and was repaired to +5.3 ps. Hold repair then found 4,773
-endpoints, and from iteration 280 to 1,400 its worst endpoint stayed 7.7 ps short of the margin on
+endpoints, and from iteration 280 to 1,400 its worst endpoint stayed at -7.7 ps of hold slack (the
+repair's WNS and TNS columns give the slack itself, not the shortfall against the margin) on
 deskew.lanes[1].write_side.locked_before's scan input while the repair added buffers elsewhere:
 
 .. code-block:: text
@@ -249,8 +250,8 @@ deskew.lanes[1].write_side.locked_before's scan input while the repair added buf
 That scan input is driven by the QN of g_lane[1].lane.align_8b10b.disparity_errors[0], a register on
 the gated branch of lane 1's 8b/10b aligner, and the same net feeds four gates of the aligner's logic
 (read from the tree stage's database). Why the repair did not buffer the scan input's branch alone was
-not found. Over those iterations the total hold violation fell from -1,582.5 to -39.1 ps, so the repair
-was close to its end. The endpoint's hold, 7.7 ps short of the 15 ps margin, was still positive.
+not found. Over those iterations the total negative hold slack fell from -1,582.5 to -39.1 ps, with the
+endpoints still below the 15 ps margin to come after it.
 
 R17 was not resumed. The deskew's start rule changed after it (the interface document, section Ordered
 sets and deskew), so the current RTL is laid out by a new release run, R18, from an empty build folder.

@@ -113,9 +113,10 @@ sub-trees, so this branch keeps its place until sign-off's extraction judges it.
 its mean 27.3 ps above that extraction.
 
 Global routing had no overflow (27.35% of the resources in use) and repaired setup from -40.7 ps (288
-endpoints) to +5.2 ps. Hold repair then found 5,086 endpoints, WNS -41.3 ps against the 15 ps margin.
-By iteration 960 it had brought all but two to the margin, and from there to iteration 1,950 it stood
-still while it added a buffer an iteration:
+endpoints) to +5.2 ps. Hold repair then found 5,086 endpoints below the 15 ps margin, the worst at
+-41.3 ps of hold slack (the repair's WNS and TNS columns give the slack itself). By iteration 960 only
+two endpoints had negative slack, -4.7 ps in all, and from there to iteration 1,950 it stood still
+while it added a buffer an iteration:
 
 .. code-block:: text
 
@@ -126,7 +127,7 @@ still while it added a buffer an iteration:
         960 |       0 |    1993 |            0 |    +0.7% |  -2.649 |  -4.659 | g_lane[0].lane.entry_word[627]$_DFFE_PP_/SI
        1950 |       0 |    2995 |            0 |    +1.0% |  -2.649 |  -4.659 | g_lane[0].lane.entry_word[627]$_DFFE_PP_/SI
 
-R17 had done the same at 7.7 ps short. The repair would have gone on to its buffer limit, a fifth of
+R17 had done the same at -7.7 ps. The repair would have gone on to its buffer limit, a fifth of
 the instances, so the stage was stopped. Global routing now repairs setup as before and hold in rounds
 (flow/grt.tcl), and stops once a round lowers the total shortfall against the margin by less than 1 ps.
 The first form of the rounds (738c0b1) bounded each by -max_iterations 100, which the hold loop ignores:

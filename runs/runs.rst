@@ -198,7 +198,7 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - clock tree; global routing stopped in its hold repair at a session's end, not resumed
      - 125,097 after synthesis; 19,275 scan flops
      - +5.0 at the tree stage; -54.2 at global routing, repaired to +5.3 (placement and global-route wires)
-     - SS +12.4 at the tree stage; at global routing 4,773 endpoints, 7.7 ps short of the margin after 1,400 iterations
+     - SS +12.4 at the tree stage; at global routing 4,773 endpoints below the margin, worst -7.7 ps after 1,400 iterations
      - none at global routing
      - not run
      - not run
