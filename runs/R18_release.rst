@@ -135,4 +135,23 @@ its first round on the first build's tree passed iteration 250. A trial on the t
 showed that -max_passes 20 does not bound it either, and that -max_buffer_percent 0.1 does, ending the
 call at 137 buffers with RSZ-0060, after which a second call went on (TNS -44,576.7, then -41,227.9 ps).
 From 9bfeedc each round is bounded so, and the release run started again from an empty build folder at
-that commit. The first build's tree was routed again at 9bfeedc as a check of the rounds.
+that commit. The first build's tree was routed again at 9bfeedc as a check of the rounds. Each round
+placed 137 to 139 buffers and ended on RSZ-0060, and the worst hold slack rose from -41.3 ps to
+-0.6 ps at the end of round 13 and +0.3 ps at the end of round 14, past the endpoints that had held the
+stock repair. The rounds then went on towards the margin (4,097 endpoints below it at the start of
+round 15), and the check was still running when the session ended:
+
+.. code-block:: text
+
+   GRT hold before repair: 9930 endpoints below the margin, 76780.9 ps short in all
+   GRT hold round 1: 9884 endpoints below the margin, 75103.8 ps short in all
+   GRT hold round 14: 8044 endpoints below the margin, 36156.5 ps short in all
+       final |       0 |     138 |            0 |    +0.0% |  -0.598 | -14.296 | g_lane[1].lane.align_8b10b.word_data[2]$_DFF_P_/SI
+       final |       0 |     139 |            0 |    +0.0% |   0.331 |   0.000 | parser.header_vl_q[3]$_DFFE_PP_/SI
+   [INFO RSZ-0046] Found 4097 endpoints with hold violations.
+
+The rounds' own count, from find_timing_paths, lists about twice the endpoints that the repair finds
+below the margin (9,930 against 5,086 at the start); why was not found, and the rounds only compare it
+with itself from one round to the next. The comment at the head of flow/grt.tcl still describes the
+stalled endpoints as short of the margin rather than below zero; it is left as run at 9bfeedc until the
+release run is through.
