@@ -73,7 +73,11 @@ Flow
 
 The figures of this section up to global routing are the first build's, at 2fac3a4. No input of
 synthesis, floorplan, placement, the scan stitch or the clock tree changed between 2fac3a4 and 9bfeedc,
-so the release run builds those stages again from the same inputs at the same thread count.
+so the release run builds those stages again from the same inputs at the same thread count. It did:
+the databases of every stage from synthesis to detailed placement have the same SHA-1 in both builds
+(1_synth af3dd08b3f62471f1c56, 3_5_place_dp 24c1bd8ba07bdf4227fd, from the flow's own log lines), and
+the scan stitch wrote the same chain table. The release run was in its clock tree stage when the
+session ended, and resumes at 9bfeedc in the same build folder.
 
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The

@@ -205,11 +205,11 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - R17: the repaired RTL laid out, stopped in global routing
    * - R18
      - 9bfeedc (a first build at 2fac3a4 to global routing)
-     - in progress (release 1.4 run)
-     - to be filled from the run
-     - to be filled from the run
-     - to be filled from the run
-     - to be filled from the run
-     - to be filled from the run
-     - to be filled from the run
+     - release run in its clock tree stage; the first build's tree routed globally, its hold rounds still running
+     - 125,147 after synthesis; 19,315 scan flops
+     - +5.2 at the tree stage; -40.7 at global routing, repaired to +5.2 (first build)
+     - SS +12.6 at the tree stage; at global routing 5,086 endpoints below the margin, worst -41.3, then +0.3 after 14 rounds (first build)
+     - none at global routing
+     - not run
+     - not run
      - R18: the current RTL laid out, release 1.4 (in progress)
