@@ -83,7 +83,7 @@ with its standard library.
 | `make bench` | the twelve bench runs through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to global or detailed placement, stage by stage, into build/flow/ |
-| `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global and detailed routing with fill |
+| `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global routing with hold repaired in rounds (flow/grt.tcl), detailed routing with fill |
 | `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
 | `make eco`, `final` | the ECO on the trimmed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
 | `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
