@@ -76,8 +76,9 @@ synthesis, floorplan, placement, the scan stitch or the clock tree changed betwe
 so the release run builds those stages again from the same inputs at the same thread count. It did:
 the databases of every stage from synthesis to detailed placement have the same SHA-1 in both builds
 (1_synth af3dd08b3f62471f1c56, 3_5_place_dp 24c1bd8ba07bdf4227fd, from the flow's own log lines), and
-the scan stitch wrote the same chain table. The release run was in its clock tree stage when the
-session ended, and resumes at 9bfeedc in the same build folder.
+the scan stitch wrote the same chain table. The clock tree stage's database matches too (4_1_cts
+d490c237617a445d1c6a in both), so the tree figures below are the release run's as well. The release
+run had started global routing when the session ended, and resumes at 9bfeedc in the same build folder.
 
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
@@ -143,7 +144,7 @@ that commit. The first build's tree was routed again at 9bfeedc as a check of th
 placed 137 to 139 buffers and ended on RSZ-0060, and the worst hold slack rose from -41.3 ps to
 -0.6 ps at the end of round 13 and +0.3 ps at the end of round 14, past the endpoints that had held the
 stock repair. The rounds then went on towards the margin (4,097 endpoints below it at the start of
-round 15), and the check was still running when the session ended:
+round 15, 5,436 after round 23), and the check was still running when the session ended:
 
 .. code-block:: text
 
