@@ -301,9 +301,9 @@ gives the cycle counts in full.
      - In reset the slave drives ``ahb_hreadyout`` 1, OKAY and
        ``ahb_hrdata`` 0 and takes no transfer. A transfer in the first clk_fab
        cycle after release is taken. CONFIG, EPOCH and core-side accesses wait
-       with ``ahb_hreadyout`` low for the reload (15 wait states for a CONFIG
-       read in the first cycle after release and 20 to 23 for an EPOCH read,
-       in simulation), and EPOCH_TIME reads 0 until the time base has sent it
+       with ``ahb_hreadyout`` low for the reload (15 or 16 wait states for a
+       CONFIG read in the first cycle after release and 20 to 23 for an EPOCH
+       read, in simulation with asynchronous clocks), and EPOCH_TIME reads 0 until the time base has sent it
        again.
    * - ``rst_ref_n`` released
      - The time base counts from zero and takes EPOCH again from the slave.

@@ -1386,9 +1386,9 @@ time base, and the time base sends its last time stamp again (EPOCH_TIME reads 0
 until it arrives). A CONFIG or EPOCH access in that window, including one in the
 first cycle after release, waits with ``ahb_hreadyout`` low until that
 register's reload is done, and then completes normally. Core-side accesses wait
-for the CONFIG reload in the same way. At the rated clocks a CONFIG read in the
-first cycle after release took 15 wait states, and an EPOCH read, whose reload
-crosses from clk_ref, 20 to 23. A domain that is itself in reset is not read back, and the default
+for the CONFIG reload in the same way. At the rated clocks, asynchronous to each
+other, a CONFIG read in the first cycle after release takes 15 or 16 wait states,
+and an EPOCH read, whose reload crosses from clk_ref, 20 to 23. A domain that is itself in reset is not read back, and the default
 value stands and is transferred at its release.
 
 A COMMAND write whose transfer was ended by a fab reset may or may not be carried
