@@ -1495,11 +1495,13 @@ Requests that meet
        ``peer_in`` at least two clk_core cycles before the check. Counted from
        the edge that samples the lane word carrying the packet's EGP on the
        latest lane, a report sampled up to 16 cycles later is used (17 in
-       8b/10b). While every lane is valid in every cycle in 8b/10b, or in 33
-       cycles of every 40 in 64b/66b (33 valid, then 7 not), one sampled 29 or
-       more cycles later is not (22 in 8b/10b). Longer gaps in the valid
-       pattern delay that bound further, and between the two the order is
-       free.
+       8b/10b). With the same valid pattern on every lane, one sampled this
+       many cycles later or more is not: in 8b/10b 29 at the 4x line rate
+       (one cycle in four, evenly spaced) and 22 with every cycle valid; in
+       64b/66b 23 at the 4x line rate (165 cycles in 256, evenly spaced) and
+       29 at 33 cycles of every 40 (33 valid, then 7 not). Longer gaps in the
+       valid pattern delay that bound further, and between the two the order
+       is free.
    * - MONITOR_ENABLE against traffic
      - A new MONITOR_ENABLE also applies to events still in the pipeline when
        the core takes it. Whether an event is counted is free for lane events
