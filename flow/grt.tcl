@@ -1,12 +1,11 @@
-# Global routing: hold repair in rounds (PRE_GLOBAL_ROUTE_TCL)
+# Global routing: setup repair as in the stock step, then hold repair in rounds (PRE_GLOBAL_ROUTE_TCL)
 #
-# The stock step repairs setup and hold in one repair_timing call. On R17 and R18 its hold repair brought
-# every endpoint but one or two to the margin and then added about one buffer an iteration without moving
-# them, for more than an hour (R18: 1,000 iterations at -2.6 ps against the margin). Neither
-# -max_iterations nor -max_passes ends that loop, so each round is bounded by its buffer count instead
-# (-max_buffer_percent, about 137 buffers at this size), which repair_timing reports as RSZ-0060 once
-# reached. Setup is repaired as before. The rounds end once one lowers the total shortfall against the
-# hold margin by less than 1 ps.
+# Each round is one repair_timing -hold bounded by its buffer count (-max_buffer_percent 0.1, about 137
+# buffers at this size): repair_timing ends the round with RSZ-0060 once that count is inserted, since
+# neither -max_iterations nor -max_passes ends its hold loop. After each round the endpoints whose hold
+# slack is below HOLD_SLACK_MARGIN are listed, and their shortfall against the margin is summed. The
+# rounds end when no endpoint is left below the margin, when a round lowers that sum by less than 1 ps,
+# or after 60 rounds.
 
 set ::hold_round_percent 0.1
 set ::hold_rounds 60
