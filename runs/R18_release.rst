@@ -157,6 +157,13 @@ round 15, 5,436 after round 23), and the check was still running when the sessio
 
 The rounds' own count, from find_timing_paths, lists about twice the endpoints that the repair finds
 below the margin (9,930 against 5,086 at the start); why was not found, and the rounds only compare it
-with itself from one round to the next. The comment at the head of flow/grt.tcl still describes the
-stalled endpoints as short of the margin rather than below zero; it is left as run at 9bfeedc until the
-release run is through.
+with itself from one round to the next. The comment at the head of flow/grt.tcl described the stalled
+endpoints as short of the margin rather than below zero; c241315 restates it, comment only, so the
+script runs as at 9bfeedc.
+
+CI dry runs
+-----------
+
+Each dry run cloned the repository afresh and ran ``bash .ci/run`` with an empty HOME, beside R18's
+layout runs at eight threads, and passed 6 of 6 steps: at 6a12270 in 29.5 minutes, at 8e46cb5 in 37.1,
+at 73dbb56 in 32.5, and at c241315 in 29.2, beside the release run's hold rounds in global routing.

@@ -98,9 +98,8 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-Dry runs in a fresh clone with an empty HOME passed in 29.5 minutes at 6a12270, 37.1 at 8e46cb5 and
-32.5 at 73dbb56, each beside R18's layout runs at eight threads; with the machine to itself earlier dry
-runs took 16 to 21 minutes. The later commits change documents and run records only.
+A dry run in a fresh clone with an empty HOME passed in 29.2 minutes at c241315, beside a layout run
+at eight threads; the run records list the earlier ones.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
