@@ -161,6 +161,28 @@ with itself from one round to the next. The comment at the head of flow/grt.tcl 
 endpoints as short of the margin rather than below zero; c241315 restates it, comment only, so the
 script runs as at 9bfeedc.
 
+The release run's global routing
+--------------------------------
+
+The release run resumed in global routing at 9bfeedc and repeated the check's rounds exactly (round 14:
+8,044 endpoints below the margin, 36,156.5 ps short in all, in both). Its rounds ran to the end: 41
+rounds, 5,629 hold buffers, and from the end of round 14 every endpoint had positive hold slack. The last round
+ended on its own at 66 buffers with no endpoint below the margin, so the rounds stopped on that test, not
+on the 1 ps gain or the round limit. The stage took 1 hour 54 minutes (6,822 s) at 4.6 GB, and left
+135,035 cells; the incremental global routing after repair wrote no congestion report (no overflow), and
+no antenna was found.
+
+.. code-block:: text
+
+   GRT hold before repair: 9930 endpoints below the margin, 76780.9 ps short in all
+   GRT hold round 14: 8044 endpoints below the margin, 36156.5 ps short in all
+   GRT hold round 30: 3028 endpoints below the margin, 3702.2 ps short in all
+   GRT hold round 39: 419 endpoints below the margin, 68.8 ps short in all
+   GRT hold round 40: 130 endpoints below the margin, 6.6 ps short in all
+       final |       0 |      66 |            0 |    +0.0% |  15.000 |   0.000 | error_front.in_inc_q[20]$_DFF_P_/SI
+   GRT hold round 41: 0 endpoints below the margin, 0.0 ps short in all
+   5_1_grt                         6822           4643 0f6317d31638a7143530
+
 CI dry runs
 -----------
 
