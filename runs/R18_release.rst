@@ -187,9 +187,9 @@ Detailed routing (in progress)
 ------------------------------
 
 Detailed routing started at 02:20 on the global routing stage's database, at eight threads. Its first
-pass took 58 minutes and left 45,644 violations, its second 74 minutes and left 6,132, with a peak of
-40.7 GB of the machine's 47; the third pass was DRT_STATUS when the session ended, and the stage was
-stopped there. It saves no database before its end, so the run resumes at 9bfeedc from global
+pass took 58 minutes and left 45,644 violations, its second 74 minutes and left 6,132, its third 55
+minutes and left 4,502, with a peak of 40.7 GB of the machine's 47. The fourth pass had begun (10%
+at 05:46) when the session ended, and the stage was stopped there. It saves no database before its end, so the run resumes at 9bfeedc from global
 routing's database (5_1_grt 0f6317d31638a7143530). R14's detailed routing took 109 minutes in all.
 
 CI dry runs
