@@ -1,8 +1,8 @@
-=============================================================
-R18: the current RTL laid out, release 1.4 (in progress)
-=============================================================
+==========================================================
+R18: the current RTL laid out, stopped in detailed routing
+==========================================================
 
-R18 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 9bfeedc in a
+R18 was the first release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at 9bfeedc in a
 fresh clone whose build folder was empty at the start, with the locked limits beside the clone, at
 eight threads. Its RTL is R17's with the deskew's new start rule, so this record gives that change and
 its tests, and the flow as far as it has run. A first build of the same RTL at 2fac3a4 reached global
@@ -78,7 +78,7 @@ the databases of every stage from synthesis to detailed placement have the same 
 (1_synth af3dd08b3f62471f1c56, 3_5_place_dp 24c1bd8ba07bdf4227fd, from the flow's own log lines), and
 the scan stitch wrote the same chain table. The clock tree stage's database matches too (4_1_cts
 d490c237617a445d1c6a in both), so the tree figures below are the release run's as well. The release
-run had started global routing when the session ended, and resumes at 9bfeedc in the same build folder.
+run had started global routing when a session ended, and resumed at 9bfeedc in the same build folder.
 
 Synthesis, floorplan, placement and the scan stitch took 31 minutes: 125,147 cells after synthesis
 (R17: 125,097) and 19,315 scan flops in 16 chains of 1,207 or 1,208 with 2 lockups (R17: 19,275). The
@@ -183,14 +183,19 @@ no antenna was found.
    GRT hold round 41: 0 endpoints below the margin, 0.0 ps short in all
    5_1_grt                         6822           4643 0f6317d31638a7143530
 
-Detailed routing (in progress)
-------------------------------
+Detailed routing (stopped)
+--------------------------
 
 Detailed routing started at 02:20 on the global routing stage's database, at eight threads. Its first
 pass took 58 minutes and left 45,644 violations, its second 74 minutes and left 6,132, its third 55
 minutes and left 4,502, with a peak of 40.7 GB of the machine's 47. The fourth pass had begun (10%
-at 05:46) when the session ended, and the stage was stopped there. It saves no database before its end, so the run resumes at 9bfeedc from global
-routing's database (5_1_grt 0f6317d31638a7143530). R14's detailed routing took 109 minutes in all.
+at 05:46) when the session ended, and the stage was stopped there. It saves no database before its end, so the run was to resume at 9bfeedc
+from global routing's database (5_1_grt 0f6317d31638a7143530). R14's detailed routing took 109 minutes in all.
+
+Before the next session the machine was replaced, and the build folder with it, so none of R18's
+databases remain and the run cannot resume at 9bfeedc. The release run starts again from an empty build
+folder as R19, at e227eb8. Between 9bfeedc and e227eb8 only documents, run records and the head comment
+of flow/grt.tcl changed, so R19 runs the same stages on the same inputs at the same thread count.
 
 CI dry runs
 -----------

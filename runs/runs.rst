@@ -205,11 +205,21 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - R17: the repaired RTL laid out, stopped in global routing
    * - R18
      - 9bfeedc (a first build at 2fac3a4 to global routing)
-     - release run through global routing (databases to the clock tree equal to the first build's) and into detailed routing
+     - release run through global routing (databases to the clock tree equal to the first build's); stopped in detailed routing, its databases lost with the machine
      - 125,147 after synthesis; 19,315 scan flops; 135,035 after global routing
      - +5.2 at the tree stage; -40.7 at global routing, repaired to +5.2
      - SS +12.6 at the tree stage; at global routing 5,086 endpoints below the margin, worst -41.3, then none below it after 41 rounds (5,629 buffers)
      - none at global routing
      - not run
      - not run
-     - R18: the current RTL laid out, release 1.4 (in progress)
+     - R18: the current RTL laid out, stopped in detailed routing
+   * - R19
+     - e227eb8 (every stage, from an empty build folder)
+     - release run, in progress
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - R19: the current RTL laid out, release 1.4 (in progress)

@@ -17,7 +17,7 @@ pass-through brown, AHB, registers and crossings cyan, clock and repair buffers 
 files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
 threshold voltage with its wires. It is the layout of release 1.3's RTL, not of the current RTL.
 
-The current RTL has no signed-off layout yet. Its release run (R18, run record "R18: the current RTL
+The current RTL has no signed-off layout yet. Its release run (R19, run record "R19: the current RTL
 laid out, release 1.4 (in progress)") is being built, and no figure in the table below comes from it.
 
 ## Targets and results
@@ -115,10 +115,12 @@ starts by the rule of the interface document (section Ordered sets and deskew), 
 unit's error priority from the last pick, and grants bank 13's reads first (`READ_FIRST` on
 `error_bank`). The bench's twelve runs, the model's tests and the mutants pass on it.
 
-Its release run, R18, is one `make signoff SIGNOFF_FLAGS=--record` at 9bfeedc in a fresh clone with the
-locked limits beside it, from an empty build folder, at eight threads. It has passed global routing
-(41 hold rounds, 1 hour 54 minutes, no overflow) and resumes from there; its run record says how far it
-has got. Until it has passed sign-off, release 1.3 stays the last layout.
+Its release run, R19, is one `make signoff SIGNOFF_FLAGS=--record` at e227eb8 in a fresh clone with the
+locked limits beside it, from an empty build folder, at eight threads. The first release run, R18 at
+9bfeedc, passed global routing and was stopped in detailed routing, and its databases were lost with
+the machine; e227eb8 differs from 9bfeedc in documents and a comment only. R19's run record says how far
+it has got. Until it has passed sign-off, release 1.3 (commit 4ff903f) stays the last finished and
+signed-off layout, and the faults that the current RTL mends are still in that layout.
 
 clk_core insertion is judged at the latest unscheduled register at SS (`make targets`), as the
 specification states it. Release 1.3 misses it (about 366 ps against 350). The clock tree takes the
