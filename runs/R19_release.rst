@@ -13,7 +13,8 @@ routing are given in R18's record.
 Flow
 ----
 
-The run started at 14:27 on a machine that had just been started, with nothing else running beside it.
+The run started at 14:27 on a machine that had just been started. Up to the clock tree nothing else ran
+beside it; a CI dry run ran beside the start of global routing.
 
 .. list-table::
    :header-rows: 1
@@ -22,5 +23,14 @@ The run started at 14:27 on a machine that had just been started, with nothing e
      - time
      - figures
    * - synthesis, floorplan, placement, scan stitch
+     - 20 min
+     - databases equal to R18's (1_synth af3dd08b3f62471f1c56, 3_5_place_dp 24c1bd8ba07bdf4227fd, from the
+       flow's log lines); 19,315 scan flops in 16 chains, 2 lockup latches
+   * - clock tree and schedule
+     - 24 min
+     - database equal to R18's (4_1_cts d490c237617a445d1c6a), so R18's tree-stage figures hold: 1,961 hold
+       buffers, clk_core's latest unscheduled register at 373.0 ps at SS with placement wires
+       (deskew.read_index[6])
+   * - global routing
      - in progress
      -
