@@ -32,5 +32,12 @@ beside it; a CI dry run ran beside the start of global routing.
        buffers, clk_core's latest unscheduled register at 373.0 ps at SS with placement wires
        (deskew.read_index[6])
    * - global routing
+     - 81 min (4,844 s) at 4.6 GB
+     - no overflow (27.35% of the resources in use), no antenna; 41 hold rounds with the same counts as
+       R18's from the first to the last (round 14: 8,044 endpoints below the margin, 36,156.5 ps short;
+       round 41: none below it), 135,035 cells, as R18. The database's SHA-1 in the flow's log line is
+       7620bdec59535ab46f45, where R18's was 0f6317d31638a7143530; R18's database is gone, so where they
+       differ could not be found
+   * - detailed routing
      - in progress
      -
