@@ -35,7 +35,8 @@ BUFFER_NAME = re.compile(
     r"^((hold|place|rebuffer|load_slew|wire|input|output|split|max_length|clkload|clk_sched_result|clk_sched_sram|clk_sched_trim)\d+"
     r"|clkbuf_|delaybuf_|scan_in_buffer_|scan_out_buffer_|scan_in_repeater_|scan_out_repeater_|scan_lockup_)")
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
-ANONYMOUS_NAME = re.compile(r"^_\d+_$")
+# ABC's gates and the gates that repair_timing clones carry no unit in their names
+ANONYMOUS_NAME = re.compile(r"^(_\d+_|clone\d+)$")
 
 # Pins and nets that do not say which unit a gate belongs to
 UNTRACED_PINS = {"CLK", "SI", "SE"}

@@ -39,5 +39,20 @@ beside it; a CI dry run ran beside the start of global routing.
        7620bdec59535ab46f45, where R18's was 0f6317d31638a7143530; R18's database is gone, so where they
        differ could not be found
    * - detailed routing
+     - 127 min of routing (138 min for the stage) at 41.0 GB peak
+     - violations after each pass 45,644, 6,132, 4,502 (R18's three passes), then 151, 2 and 0; the passes
+       took 38, 46, 28, 14 and 1 minutes, against R18's 58, 74 and 55 for the first three
+   * - fill, clock trim
+     - 5 min
+     - 14 threshold-voltage swaps on clock buffers; on the routing's own extraction three result groups
+       stay out of plan after the trim (below)
+   * - swap ECO
+     - 5 min
+     - before: setup -24.6 ps (TNS -155.2 ps), hold +5.7 ps, 0 slew violations (flow's extraction, SS and FF
+       together); 21 swaps; after: setup +5.1 ps, hold +5.7 ps
+   * - final report and GDS
+     - 6 min
+     -
+   * - sign-off (``signoff run``)
      - in progress
      -
