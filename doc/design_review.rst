@@ -396,7 +396,7 @@ simulation of the final netlist (``make xprop``).
      - R15 was made in three parts at three commits.
      - moderate
      - The release 1.4 run is one ``make signoff`` at the release commit from an empty build folder, resumed only at that commit.
-     - open: the release 1.4 run has not been made
+     - R19: one ``make signoff`` at e227eb8 from an empty build folder, not resumed
    * - H3
      - The released layout sits at the edge of several limits (insertion 348.0 ps, clock slew 58.1 ps, flow bank 1 13.2 ps early, FF hold +7.3 and +5.3 ps).
      - moderate
@@ -556,7 +556,7 @@ simulation of the final netlist (``make xprop``).
      - clk_core insertion was judged at the mean arrival over the unscheduled registers (348.0 ps in R15), while the latest one was about 366 ps.
      - moderate
      - ``make targets`` judges the latest unscheduled register at SS against 350 ps.
-     - ``make targets``; open until a layout meets it
+     - ``make targets`` on release 1.4's layout (R19): 342.2 ps at deskew.read_index[6] on sign-off's parasitics
    * - D1
      - The first-of-run rule of F3: a disparity error on TS1 number 1's COM on one lane made TS1 number 2 that lane's start, 16 bytes off the others, and only the traffic after the training showed it.
      - serious

@@ -90,7 +90,7 @@ carries its own synchronisers.
 
 Each clock reaches the block's registers through its own mux and tree. The table
 gives the mean arrival at those registers, counted from the clock pin, in the
-release layout (run R14). Every port budget below counts from this arrival and not from
+release 1.4 layout (run R19). Every port budget below counts from this arrival and not from
 the pin.
 
 .. list-table::
@@ -101,17 +101,17 @@ the pin.
      - insertion at SS
      - insertion at FF
    * - ``clk_core``
-     - 350.6 ps
-     - 208.1 ps
+     - 316.5 ps
+     - 199.2 ps
    * - ``clk_fab``
-     - 126.7 ps
-     - 74.1 ps
+     - 129.1 ps
+     - 76.3 ps
    * - ``clk_ref``
-     - 205.6 ps
-     - 132.7 ps
+     - 201.1 ps
+     - 130.4 ps
    * - ``scan_clk`` (shift)
-     - 490.3 ps
-     - 293.2 ps
+     - 453.9 ps
+     - 282.4 ps
 
 The top's clock trees must treat each block clock pin as a sink with this
 insertion of its own, so that the register on the other side of an interface is
@@ -401,7 +401,7 @@ deskewed word every two cycles) on the final netlist, with
 clk_core at 1 GHz and extracted parasitics. The static IR drop is taken at that
 power, with each rail fed at its M9 pins, and the block's limit is 2% per rail.
 The transponder grid above adds its own drop, so the chip budget must allow for
-both. The figures below are from run R14's sign-off.
+both. The figures below are from run R19's sign-off (release 1.4).
 
 .. list-table::
    :header-rows: 1
@@ -410,13 +410,13 @@ both. The figures below are from run R14's sign-off.
    * - figure
      - value
    * - standard cells
-     - 47.5 mW
+     - 48.4 mW
    * - register files (estimate, below)
      - 20.4 mW
    * - total
-     - 68.0 mW
+     - 68.8 mW
    * - static drop on VDD
-     - 10.5 mV (1.51%)
+     - 9.7 mV (1.39%)
    * - static drop on VSS
      - 6.4 mV (0.91%)
 
@@ -471,11 +471,11 @@ BUFx2 beside its ports.
      - clk_core
      - none
 
-The chains hold 18,987 flops in all, split as evenly as possible with
-the longer chains first, so the longest has 1,187 flops. The scan
+The chains hold 19,315 flops in all, split as evenly as possible with
+the longer chains first, so the longest has 1,208 flops. The scan
 flops have an inverting output only, so a chain inverts its data when it holds an
-odd number of inverting cells, flops included. In the release layout (run R14) the chains
-that invert are 0 to 10 (1,187 flops each), and chains 11 to 15 (1,186 flops) pass their data unchanged. ``make scan`` writes the chain table of
+odd number of inverting cells, flops included. In the release 1.4 layout (run R19) the chains
+that invert are 3 to 15 (1,207 flops each), and chains 0 to 2 (1,208 flops) pass their data unchanged. ``make scan`` writes the chain table of
 the final database, with each chain's length and inversions
 (build/scan/final_chains.tsv).
 

@@ -656,7 +656,8 @@ of its own. Port registers carry no offset.
 A register behind the clk_core tree passes the mux and eight or nine buffer
 levels, and at LVT the latest one arrived about 366 ps after the clock pin at SS
 (R15), over the 350 ps limit. After the tree is built, the top six buffer levels
-under the mux are taken to SLVT. Every register of the register tree lies below
+under the mux are taken to SLVT, and the latest one then arrives at 342.2 ps on
+sign-off's parasitics (release 1.4, run R19). Every register of the register tree lies below
 them, so those arrivals move alike and no offset changes. The tree builder also
 balances the eight aligner clock gates against the register tree with delay
 buffers, and it left one lane's gated registers 35 ps late. A delay buffer is
@@ -709,9 +710,9 @@ timing, and its measured values are part of the hand-off.
 Measured offsets
 ~~~~~~~~~~~~~~~~
 
-The schedule as measured on the release layout (run R15), with sign-off's extracted parasitics, is
-below, in ps against the mean arrival at the unscheduled registers (348.0 ps at SS and 206.5 ps at
-FF). Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
+The schedule as measured on the release 1.4 layout (run R19), with sign-off's extracted parasitics, is
+below, in ps against the mean arrival at the unscheduled registers (314.4 ps at SS and 197.9 ps at
+FF). Three result groups lie outside their plan there, and the signoff pending list names them. Each value is the group's mean, and the range its lowest and highest clock pin. ``make views``
 writes the same table as a plain text file for the hand-off. The SS extraction serves both corners,
 because the platform's rules hold one.
 
@@ -730,290 +731,290 @@ because the platform's rules hold one.
    * - ``error_bank.large_ram.ram.sram``
      - 2
      - -60
-     - -63.2
-     - -63.3..-63.2
+     - -53.2
+     - -53.2..-53.1
      - -33
-     - -34.3
-     - -34.4..-34.3
+     - -31.9
+     - -31.9..-31.8
      - yes
    * - ``g_flow_bank[0].flow_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -66.0
-     - -66.1..-66.0
+     - -56.0
+     - -56.0..-56.0
      - -33
-     - -37.0
-     - -37.0..-36.9
+     - -34.5
+     - -34.6..-34.5
      - yes
    * - ``g_flow_bank[1].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -57.3
+     - -57.4..-57.3
+     - -33
+     - -35.8
+     - -35.8..-35.7
+     - yes
+   * - ``g_flow_bank[2].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -56.2
+     - -56.7..-55.8
+     - -33
+     - -39.7
+     - -40.1..-39.3
+     - yes
+   * - ``g_flow_bank[3].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -58.5
+     - -59.0..-58.1
+     - -33
+     - -36.3
+     - -36.8..-35.9
+     - yes
+   * - ``g_flow_bank[4].flow_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -60.8
+     - -61.2..-60.3
+     - -33
+     - -38.7
+     - -39.1..-38.2
+     - yes
+   * - ``g_lane_bank[0].code_bank.small_ram.ram.sram``
      - 2
      - -60
      - -57.7
      - -57.7..-57.6
      - -33
-     - -32.5
-     - -32.6..-32.5
-     - yes
-   * - ``g_flow_bank[2].flow_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -58.0
-     - -58.4..-57.5
-     - -33
-     - -34.2
-     - -34.6..-33.8
-     - yes
-   * - ``g_flow_bank[3].flow_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -59.5
-     - -60.0..-59.1
-     - -33
-     - -36.0
-     - -36.4..-35.5
-     - yes
-   * - ``g_flow_bank[4].flow_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -52.5
-     - -52.6..-52.5
-     - -33
-     - -34.5
-     - -34.5..-34.4
-     - yes
-   * - ``g_lane_bank[0].code_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -52.5
-     - -52.6..-52.5
-     - -33
-     - -35.8
-     - -35.8..-35.7
+     - -31.6
+     - -31.6..-31.5
      - yes
    * - ``g_lane_bank[0].set_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -54.7
-     - -54.7..-54.7
-     - -33
-     - -37.8
-     - -37.9..-37.8
-     - yes
-   * - ``g_lane_bank[1].code_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -54.4
-     - -54.4..-54.4
-     - -33
-     - -37.6
-     - -37.6..-37.6
-     - yes
-   * - ``g_lane_bank[1].set_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -59.8
-     - -59.8..-59.8
-     - -33
-     - -34.8
-     - -34.8..-34.7
-     - yes
-   * - ``g_lane_bank[2].code_bank.small_ram.ram.sram``
-     - 2
-     - -60
-     - -56.7
-     - -56.7..-56.6
-     - -33
-     - -31.1
-     - -31.1..-31.0
-     - yes
-   * - ``g_lane_bank[2].set_bank.small_ram.ram.sram``
      - 2
      - -60
      - -59.7
      - -59.7..-59.6
      - -33
-     - -34.0
-     - -34.1..-34.0
+     - -33.5
+     - -33.5..-33.4
+     - yes
+   * - ``g_lane_bank[1].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -61.5
+     - -61.6..-61.5
+     - -33
+     - -35.4
+     - -35.4..-35.4
+     - yes
+   * - ``g_lane_bank[1].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -63.5
+     - -63.5..-63.4
+     - -33
+     - -37.2
+     - -37.2..-37.1
+     - yes
+   * - ``g_lane_bank[2].code_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -55.0
+     - -55.1..-55.0
+     - -33
+     - -37.5
+     - -37.5..-37.5
+     - yes
+   * - ``g_lane_bank[2].set_bank.small_ram.ram.sram``
+     - 2
+     - -60
+     - -54.5
+     - -54.5..-54.4
+     - -33
+     - -35.5
+     - -35.6..-35.5
      - yes
    * - ``g_lane_bank[3].code_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -57.5
-     - -57.5..-57.4
+     - -55.2
+     - -55.6..-54.7
      - -33
-     - -32.8
-     - -32.9..-32.8
+     - -36.1
+     - -36.5..-35.7
      - yes
    * - ``g_lane_bank[3].set_bank.small_ram.ram.sram``
      - 2
      - -60
-     - -58.3
-     - -58.4..-58.3
+     - -59.7
+     - -60.0..-59.4
      - -33
-     - -33.8
-     - -33.8..-33.7
+     - -36.8
+     - -37.1..-36.5
      - yes
    * - ``deskew.lanes[0].write_side.fifo.sram``
      - 1
      - +0
-     - +2.4
-     - +2.4..+2.4
+     - +11.2
+     - +11.2..+11.2
      - +0
-     - +3.4
-     - +3.4..+3.4
+     - +9.6
+     - +9.6..+9.6
      - yes
    * - ``deskew.lanes[1].write_side.fifo.sram``
      - 1
      - +0
-     - -2.8
-     - -2.8..-2.8
+     - +9.0
+     - +9.0..+9.0
      - +0
-     - -0.3
-     - -0.3..-0.3
+     - +8.9
+     - +8.9..+8.9
      - yes
    * - ``deskew.lanes[2].write_side.fifo.sram``
      - 1
      - +0
-     - +0.1
-     - +0.1..+0.1
+     - +0.8
+     - +0.8..+0.8
      - +0
-     - +1.9
-     - +1.9..+1.9
+     - -1.7
+     - -1.7..-1.7
      - yes
    * - ``deskew.lanes[3].write_side.fifo.sram``
      - 1
      - +0
-     - +0.0
-     - -0.0..-0.0
+     - +5.0
+     - +5.0..+5.0
      - +0
-     - +4.5
-     - +4.5..+4.5
+     - +2.4
+     - +2.4..+2.4
      - yes
    * - ``error_bank.rd_data``
      - 64
      - +60
-     - +52.6
-     - +50.4..+55.2
+     - +56.2
+     - +50.1..+69.6
      - +33
-     - +35.1
-     - +32.7..+37.4
-     - yes
+     - +38.1
+     - +31.9..+52.0
+     - no (FF)
    * - ``g_flow_bank[0].flow_bank.rd_data``
      - 46
      - +60
-     - +59.1
-     - +57.9..+60.0
+     - +58.5
+     - +56.3..+60.0
      - +33
-     - +38.2
-     - +37.0..+39.1
+     - +36.8
+     - +34.8..+38.0
      - yes
    * - ``g_flow_bank[1].flow_bank.rd_data``
      - 46
      - +60
-     - +47.8
-     - +46.8..+49.2
+     - +63.9
+     - +59.4..+65.9
      - +33
-     - +31.7
-     - +30.6..+33.0
-     - yes
+     - +46.1
+     - +43.1..+49.7
+     - no (FF)
    * - ``g_flow_bank[2].flow_bank.rd_data``
      - 46
      - +60
-     - +59.2
-     - +58.3..+60.7
+     - +56.3
+     - +55.0..+57.5
      - +33
-     - +38.4
-     - +37.3..+39.9
+     - +35.3
+     - +34.0..+36.4
      - yes
    * - ``g_flow_bank[3].flow_bank.rd_data``
      - 46
      - +60
-     - +59.5
-     - +56.8..+60.9
+     - +54.6
+     - +52.2..+57.4
      - +33
-     - +36.7
-     - +34.2..+38.2
+     - +33.4
+     - +31.2..+35.9
      - yes
    * - ``g_flow_bank[4].flow_bank.rd_data``
      - 46
      - +60
-     - +58.8
-     - +57.9..+59.8
+     - +54.2
+     - +53.3..+55.0
      - +33
-     - +36.0
-     - +34.9..+37.0
+     - +33.1
+     - +32.1..+34.0
      - yes
    * - ``g_lane_bank[0].code_bank.rd_data``
      - 46
      - +60
-     - +50.3
-     - +48.0..+52.5
+     - +56.2
+     - +54.7..+58.2
      - +33
-     - +30.2
-     - +28.2..+32.1
+     - +35.6
+     - +34.2..+37.5
      - yes
    * - ``g_lane_bank[0].set_bank.rd_data``
      - 46
      - +60
-     - +58.6
-     - +51.7..+62.6
+     - +50.0
+     - +44.6..+54.5
      - +33
-     - +41.1
-     - +36.3..+42.9
-     - yes
+     - +32.5
+     - +29.3..+34.7
+     - no (SS)
    * - ``g_lane_bank[1].code_bank.rd_data``
      - 46
      - +60
-     - +60.8
-     - +58.7..+62.3
+     - +56.9
+     - +55.1..+58.3
      - +33
-     - +37.3
-     - +35.2..+38.6
+     - +38.6
+     - +37.0..+39.9
      - yes
    * - ``g_lane_bank[1].set_bank.rd_data``
      - 46
      - +60
-     - +60.9
-     - +57.6..+63.7
+     - +54.5
+     - +53.0..+56.5
      - +33
-     - +37.9
-     - +35.8..+39.5
+     - +36.2
+     - +34.9..+38.0
      - yes
    * - ``g_lane_bank[2].code_bank.rd_data``
      - 46
      - +60
-     - +55.4
-     - +53.3..+57.6
+     - +55.3
+     - +54.2..+56.4
      - +33
-     - +39.9
-     - +39.2..+40.8
+     - +36.4
+     - +35.0..+37.6
      - yes
    * - ``g_lane_bank[2].set_bank.rd_data``
      - 46
      - +60
-     - +57.0
-     - +54.0..+58.6
+     - +56.8
+     - +55.0..+58.7
      - +33
-     - +38.2
-     - +35.5..+40.1
+     - +36.6
+     - +35.2..+38.1
      - yes
    * - ``g_lane_bank[3].code_bank.rd_data``
      - 46
      - +60
-     - +61.6
-     - +54.3..+65.0
+     - +54.5
+     - +52.0..+58.4
      - +33
-     - +39.5
-     - +34.3..+41.4
+     - +34.1
+     - +32.1..+37.3
      - yes
    * - ``g_lane_bank[3].set_bank.rd_data``
      - 46
      - +60
-     - +61.5
-     - +57.2..+63.6
+     - +63.1
+     - +61.7..+65.0
      - +33
-     - +39.9
-     - +36.8..+43.3
+     - +37.9
+     - +36.5..+39.8
      - yes
 
 The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each
@@ -1096,8 +1097,8 @@ Scan
 The RTL has no scan muxes. After floorplan, a project script swaps every DFFHQN
 for SDFHx1 (which has QN only, so chains invert), and ``flow/scan_stitch.tcl``
 stitches the chains by location on the placed database. DFFHQx4 is a dont-use.
-There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,186 or
-1,187 flops. Flops are taken domain by domain, in horizontal bands that run
+There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,207 or
+1,208 flops. Flops are taken domain by domain, in horizontal bands that run
 alternately east and west. The scan ports sit together on the south edge while a
 chain can start or end anywhere, so each port's line gets a BUFx4 repeater every
 60 um (54 of them on R12's placement) to keep its slew inside the limit. Chain 0 passes from clk_ref to clk_fab to clk_core

@@ -1,6 +1,6 @@
-=========================================================
-R19: the current RTL laid out, release 1.4 (in progress)
-=========================================================
+==========================================
+R19: the current RTL laid out, release 1.4
+==========================================
 
 R19 is the release run of release 1.4: one ``make signoff SIGNOFF_FLAGS=--record`` at e227eb8 in a
 fresh clone whose build folder was empty at the start, with the locked limits beside the clone, at
@@ -52,7 +52,38 @@ beside it; a CI dry run ran beside the start of global routing.
        together); 21 swaps; after: setup +5.1 ps, hold +5.7 ps
    * - final report and GDS
      - 6 min
-     -
+     - 135,035 standard cells
    * - sign-off (``signoff run``)
-     - in progress
-     -
+     - about 35 min
+     - below
+
+The clock trim swapped 14 clock buffers, LVT to SLVT: its SRAM groups moved to -55..-64 ps at SS against
+the plan's -60. On the routing's extraction it left three result groups out of plan, and sign-off's
+extraction puts the same three out (below).
+
+Own checks
+----------
+
+The own checks ran on the final database beside ``signoff run``, each with an output folder of its own
+(scan, xprop and views while sign-off ran; targets and paths once sign-off had written its parasitics):
+
+- ``make scan``: SCAN CHECK PASS (16 chains, 19,315 scan flops, 2 lockup latches, 0 failures) and SCAN
+  SHIFT PASS (20,352 bits checked, 0 errors). Chains 0 to 2 hold 1,208 flops, chains 3 to 15 hold 1,207.
+- ``make xprop``: XPROP PASS.
+- ``make targets``: hold buffers 7,716 cells, 562.5 um2, 3.01% of standard-cell area; SLVT 5,821 of
+  135,035 cells, 4.31%. clk_core at SS: insertion at the latest unscheduled register 342.2 ps
+  (deskew.read_index[6], limit 350, met), skew 46.8 ps, mean 314.4 ps; at FF 223.6 ps at the same
+  register, skew 48.0 ps, mean 197.9 ps. Three result groups are out of plan, so the SS and FF clock
+  reports each fail (``targets: 2 of 3 reports failed``):
+
+  .. code-block:: text
+
+     FAIL g_lane_bank\[0\].set_bank.rd_data, 46 (mean +50.0, spread 9.9) +44.6..+54.5  +60 +-15   (SS)
+     FAIL error_bank.rd_data, 64 (mean +38.1, spread 20.1)           +31.9..+52.0  +33 +-15   (FF)
+     FAIL g_flow_bank\[1\].flow_bank.rd_data, 46 (mean +46.1, spread 6.6) +43.1..+49.7  +33 +-15   (FF)
+
+  Every SRAM clock pin and every other result group is within plan at both corners; the deskew FIFOs'
+  read clocks lie at -1.7 to +9.6 ps against the unscheduled registers.
+- ``make paths``: worst setup at SS +5.1 ps (parser.egp1_q[11] to parser.carry_long_q), worst setup into
+  a result register +21.2 ps (error bank); worst hold at FF +5.7 ps in both modes, on a scan path
+  (g_lane_bank[0].code_bank.half_valid[11][1] to g_lane[1].lane.align_8b10b.word_data[11]/SI).

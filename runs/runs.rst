@@ -215,11 +215,12 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - R18: the current RTL laid out, stopped in detailed routing
    * - R19
      - e227eb8 (every stage, from an empty build folder)
-     - release run, in progress
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - not yet
-     - R19: the current RTL laid out, release 1.4 (in progress)
+     - whole ``make signoff`` from a clean checkout: GDS, sign-off (clocks fails on clock slew at TT), and
+       beside it scan, xprop, targets (three result groups out of plan), paths, views
+     - 125,147 after synthesis; 135,035 standard cells final
+     - +5.1 / 0 (extracted; -24.6 before the swap ECO of 21 cells)
+     - +5.7 at FF in both modes
+     - none at global routing
+     - 0 (router)
+     - 7,716 hold buffers, 562.5 um2
+     - R19: the current RTL laid out, release 1.4

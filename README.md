@@ -10,47 +10,51 @@ instances of the transponder. The block is one flat level, `adige_lmon`.
 
 ![Routed layout, cells by unit](runs/routed.png)
 
-The picture is the final database of run R15 (release 1.3), drawn by flow/layout_image.py through
-`make image-final`: standard cells coloured by the unit whose registers they feed (lanes in blue, deskew
-violet, parser and CRC orange, credit pink, lane banks green, flow banks olive, error bank red,
-pass-through brown, AHB, registers and crossings cyan, clock and repair buffers grey), the 18 register
-files outlined and labelled, supply straps left out. runs/routed_vt.png shows the same database by
-threshold voltage with its wires. It is the layout of release 1.3's RTL, not of the current RTL.
+The picture is the final database of run R19 (release 1.4's layout, the current RTL, built at commit
+e227eb8), drawn by flow/layout_image.py as at 055dfd4 with the commands of `make image-final`: standard
+cells coloured by the unit whose registers they feed (lanes in blue, deskew violet, parser and CRC
+orange, credit pink, lane banks green, flow banks olive, error bank red, pass-through brown, AHB,
+registers and crossings cyan, clock and repair buffers grey), the 18 register files outlined and
+labelled, supply straps left out. runs/routed_vt.png shows the same database by threshold voltage with
+its wires.
 
-The current RTL has no signed-off layout yet. Its release run (R19, run record "R19: the current RTL
-laid out, release 1.4 (in progress)") is being built, and no figure in the table below comes from it.
+The layout of the current RTL (release 1.4, run R19, run record "R19: the current RTL laid out, release
+1.4") misses two limits, which signoff/pending lists: the clock slew at TT (85.7 ps against 60 at
+deskew.read_index[6], 21 of 19,319 clock pins over) and the offsets of three result groups (up to 4.0
+ps outside their plan). Release 1.3 (commit 4ff903f, run R15) is the last layout with SIGNOFF PASS, and
+it has the faults that the current RTL mends.
 
 ## Targets and results
 
-Every figure comes from run R15 (the run record "R15: the clock trim on the routed layout, release
-1.3"), the layout of release 1.3's RTL, which is not the current RTL: one `make signoff` in a fresh
-clone whose build folder was empty at the start, run in three parts (synthesis to the scan stitch at 17d832e, the clock tree and routing at f220254, the clock trim to
-the views at 4e00764), each stage's inputs unchanged by the later commits. Slack is on the parasitics that sign-off extracted, with 5%
-OCV, at SS unless named.
+Every figure comes from run R19 (the run record "R19: the current RTL laid out, release 1.4"), the
+layout of the current RTL: one `make signoff SIGNOFF_FLAGS=--record` at e227eb8 in a fresh clone whose
+build folder was empty at the start, with the project's own checks run on the same final database
+beside sign-off. Slack is on the parasitics that sign-off extracted, with 5% OCV, at SS unless named.
+Sign-off's verdict is SIGNOFF FAIL: 27 checks pass and clocks fails on the clock slew.
 
 | target (specification) | measured | check |
 |---|---|---|
-| one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; the longest counter read under back-to-back 26-byte packets takes 6 wait states (bound 16) | bench |
-| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on release 1.3's RTL (with the epoch cut sweep), every gate-level run passes; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
-| coverage of lines and branches at least 90% | 99.0% of lines (2,067 of 2,088), 98.2% of branches (768 of 782) | coverage |
-| size: about 117,000 cells at synthesis (the corrected plan) | 122,968 after synthesis, 131,307 standard cells in the final database, 18,302.0 um2 | synthesis, targets |
+| one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; in the storm phase the longest live read and snapshot read took 8 wait states each | bench |
+| bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the current RTL, 24 of 24 gate-level items; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
+| coverage of lines and branches at least 90% | 99.1% of lines (2,155 of 2,174), 98.5% of branches (813 of 825) | coverage |
+| size: about 117,000 cells at synthesis (the corrected plan) | 125,129 after synthesis, 135,035 standard cells in the final database, 18,705.0 um2 | synthesis, targets |
 | die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
-| setup at SS in both modes | +6.7 ps (functional), +4,341.5 ps (shift) | slack |
-| hold at SS and FF in both modes | +5.3 ps worst (shift, FF); functional +7.3 ps at FF, +17.9 ps at SS | slack |
-| clk_core insertion at most 350 ps, skew at most 80 ps at SS | **missed**: the latest unscheduled register (parser.inner_end2_q[3]) at about 366 ps; the mean over those registers 348.0 ps, which is what R15's target script judged, and skew 48.3 ps (FF: mean 206.5 and skew 43.3) | targets (clock report on sign-off's SPEF), the latest register from R15's worst setup path |
-| offsets at most 150 ps and within 15 ps of plan at SS and FF | every SRAM and every result group within plan at both corners; furthest pin g_flow_bank[1].flow_bank.rd_data[36] at +46.8 ps at SS (13.2 ps early); g_lane_bank[0].code_bank at +48.0..+52.5 (SS) and +28.2..+32.1 (FF), g_flow_bank[0] at +57.9..+60.0 and +37.0..+39.1 | targets |
-| hold buffers under 10% of standard-cell area | 7,636 buffers, 556.7 um2, 3.04% | targets |
-| SLVT on at most 25% of cells | 7,090 of 131,307 cells, 5.40% | targets |
-| clock slew at most 60 ps, signal slew at most 320 ps | clock 58.1 ps at TT (deskew.read_index[6]), 0 of 18,991 pins over; signal slew passes at every corner | clocks, electrical |
+| setup at SS in both modes | +5.1 ps (functional), +4,412.8 ps (shift) | slack |
+| hold at SS and FF in both modes | +5.7 ps worst (FF, both modes); +7.0 ps at SS | slack |
+| clk_core insertion at most 350 ps, skew at most 80 ps at SS | 342.2 ps at the latest unscheduled register (deskew.read_index[6]), skew 46.8 ps, mean 314.4 ps (FF: 223.6, skew 48.0) | targets (clock report on sign-off's SPEF) |
+| offsets at most 150 ps and within 15 ps of plan at SS and FF | **missed** on three result groups: g_lane_bank[0].set_bank at +44.6..+54.5 at SS (0.4 ps early), error_bank at +31.9..+52.0 at FF (4.0 ps late), g_flow_bank[1] at +43.1..+49.7 at FF (1.7 ps late); every SRAM and the other 11 result groups within plan at both corners | targets |
+| hold buffers under 10% of standard-cell area | 7,716 buffers, 562.5 um2, 3.01% | targets |
+| SLVT on at most 25% of cells | 5,821 of 135,035 cells, 4.31% | targets |
+| clock slew at most 60 ps, signal slew at most 320 ps | **missed**: clock 85.7 ps at TT (deskew.read_index[6]), 21 of 19,319 pins over, in both modes; signal slew passes at every corner | clocks, electrical |
 | outline 1.4:1, long side west to east, 53% starting utilisation; pins on their edges | 1.400:1; 51% at the start; floorplan check passes | flow/check_floorplan.tcl |
 | signals on M1 to M7, M8 and M9 for power only | routing passes with top layer M7 | routing |
-| static IR drop at most 2% a rail | 1.53% on VDD, 0.91% on VSS at 68.0 mW, with the specification's macro estimates | ir, power |
+| static IR drop at most 2% a rail | 1.39% on VDD, 0.91% on VSS at 68.8 mW, with the specification's macro estimates | ir, power |
 | DRC and LVS | both pass | drc, lvs |
-| equivalence with the synthesised netlist and with the RTL | both pass: 215 of 215 outputs, and against the RTL 19,976 of 20,098 registers proved with no difference in 64 random runs | equiv, rtl |
+| equivalence with the synthesised netlist and with the RTL | both pass: 215 of 215 outputs, and against the RTL 20,307 of 20,427 registers proved with no difference in 64 random runs | equiv, rtl |
 | clock-domain crossings | pass in both modes | crossings |
-| scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,186 or 1,187 flops, 18,987 flops, 2 lockups, 20,016 bits shifted with no error | `make scan` |
+| scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,207 or 1,208 flops, 19,315 flops, 2 lockups, 20,352 bits shifted with no error | `make scan` |
 | no control output unknown after reset (four-state) | passes | `make xprop` |
-| hand-off views serve a top | passes: the models stand within 1 ps of the block's checks and 3 ps of its latest clock to output, the small top times clean at SS and FF with hold from the early views, and the self-test fails on each of four broken copies | `make views-check` |
+| hand-off views serve a top | VIEWS_RESULT | `make views-check` |
 
 ## Layout of the repository
 
@@ -109,23 +113,24 @@ routing took 109 minutes at 41 GB, so it runs with the machine to itself.
 
 ## Status
 
-The current RTL is not laid out and not signed off. Unlike release 1.3's RTL, it decodes 8b/10b
+The current RTL is laid out in release 1.4 (run R19). Unlike release 1.3's RTL, it decodes 8b/10b
 disparity by sub-block, keeps the deskew's encoding select on CONFIG through a core reset, takes deskew
 starts by the rule of the interface document (section Ordered sets and deskew), rotates the credit
 unit's error priority from the last pick, and grants bank 13's reads first (`READ_FIRST` on
 `error_bank`). The bench's twelve runs, the model's tests and the mutants pass on it.
 
-Its release run, R19, is one `make signoff SIGNOFF_FLAGS=--record` at e227eb8 in a fresh clone with the
-locked limits beside it, from an empty build folder, at eight threads. The first release run, R18 at
-9bfeedc, passed global routing and was stopped in detailed routing, and its databases were lost with
-the machine; e227eb8 differs from 9bfeedc in documents and a comment only. R19's run record says how far
-it has got. Until it has passed sign-off, release 1.3 (commit 4ff903f) stays the last finished and
-signed-off layout, and the faults that the current RTL mends are still in that layout.
+R19 is one `make signoff SIGNOFF_FLAGS=--record` at e227eb8 in a fresh clone with the locked limits
+beside it, from an empty build folder, at eight threads; the first release run, R18 at 9bfeedc, was
+stopped in detailed routing and its databases were lost with the machine. In R19 every check of
+`signoff run` passes but clocks, which fails on the clock slew at TT in both modes. The project's own
+checks ran on the same final database beside sign-off, each in an output folder of its own: scan,
+xprop and paths pass, and targets fails on three result groups out of plan. Both misses stand in
+signoff/pending with their figures.
 
 clk_core insertion is judged at the latest unscheduled register at SS (`make targets`), as the
-specification states it. Release 1.3 misses it (about 366 ps against 350). The clock tree takes the
-mux and the top six buffer levels to SLVT and rebalances the aligners' gated branches. The target is
-judged only on sign-off's parasitics, and signoff/pending lists it until a layout meets it.
+specification states it: release 1.4 meets it at 342.2 ps (deskew.read_index[6], limit 350), where
+release 1.3 missed it (about 366 ps). The clock tree takes the mux and the top six buffer levels to
+SLVT and rebalances the aligners' gated branches.
 
 ECO 1's level `adige_lmon_eco1`, its stage (flow/eco1.mk, flow/eco1.tcl, flow/eco1_timing.tcl,
 flow/eco_netlist.py with tests/eco/) and its patches (eco/) stay in the tree outside `make signoff` and
@@ -133,10 +138,11 @@ CI, because its change is in the RTL. They run at commit f2620a7, where `make ec
 `eco-selftest` and `eco1` exist. The patches do not apply to the current RTL.
 
 Open:
-- Release 1.4: the layout of the current RTL, sign-off in both modes at both corners, the project's own
-  checks on it, the pictures, the integration notes' tables (which still give R14's figures) and
-  runs/signoff.csv (which holds R15's).
-- clk_core insertion at the latest unscheduled register (above).
+- Release 1.4's clock slew at TT: 85.7 ps against 60 at deskew.read_index[6] (21 pins over), behind
+  lane 0's FIFO clock buffer; its cause beyond that branch was not probed.
+- Release 1.4's offsets: g_lane_bank[0].set_bank 0.4 ps early at SS, error_bank 4.0 ps and
+  g_flow_bank[1] 1.7 ps late at FF, against the plan's 15 ps.
+- Release 1.4 is not tagged, since it misses the two limits above.
 - A lane that locks within the TS2 run of training has no TS2 start, so alignment waits for the first
   SKIP after training and the packets before it are not counted.
 - A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
