@@ -406,7 +406,7 @@ simulation of the final netlist (``make xprop``).
      - runs/signoff.csv held R12's figures and the integration notes' tables named R14.
      - moderate
      - ``SIGNOFF_FLAGS=--record`` on the release run of each level, and the tables refilled from it.
-     - open until the release 1.4 run
+     - R19: runs/signoff.csv written by its sign-off; the integration notes' insertion, power, chain and model tables and the plan's measured offsets give R19's figures
    * - E1
      - Storm at the highest rate of both inputs: a live read of bank 13 must take 6 wait states.
      - minor

@@ -455,7 +455,10 @@ reset and clocks every flop from ``scan_clk`` through the domain's clock mux.
 are those of `Port budgets`_ at the 10 ns ``scan_clk`` period.
 
 The 16 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``, each through a
-BUFx2 beside its ports.
+BUFx2 beside its ports. Chain 0 takes the domains in the order of their flops'
+mean height, north first, so the order follows the placement. In release 1.4 it
+starts in clk_fab, while the functional SDC bounds ``scan_in[0]`` against
+clk_ref, so the timing models carry no setup or hold arc for ``scan_in[0]``.
 
 .. list-table::
    :header-rows: 1
@@ -465,7 +468,7 @@ BUFx2 beside its ports.
      - domains
      - lockup latches
    * - 0
-     - clk_ref, then clk_fab, then clk_core
+     - clk_fab, then clk_ref, then clk_core (release 1.4, run R19)
      - 2, one at each change of domain
    * - 1 to 15
      - clk_core
@@ -556,7 +559,7 @@ the FF model took the SS clock-to-output. They have these known limits:
   latest arrival, and a second file per corner, adige_lmon_SS_early.lib and
   adige_lmon_FF_early.lib, holds the earliest. A top reads the early file with
   ``read_liberty -min`` for hold. Read alone, the normal model would be
-  optimistic by up to 37.1 ps of hold (``ahb_hrdata[0]`` at SS, run R14).
+  optimistic by up to 38.6 ps of hold (``ahb_hrdata[0]`` at SS, run R19).
 - They carry no derate. The block was signed off with 5% on cells and wires and
   10% on the register files, which the top must apply itself.
 - ``rst_core_n`` has no arc, and neither have ``scan_mode``, ``scan_en`` and the
@@ -575,7 +578,7 @@ reasons on every exception, the black boxes, the skew groups, and the model
 against the block's own timing. It must fail on a copy with a pin moved off its
 edge and on one with a setup arc removed.
 
-The table compares the models of run R14 with the block's own timing of the same paths
+The table compares the models of run R19 (release 1.4) with the block's own timing of the same paths
 under the model's conditions (no driver and no derate, and 10 fF for the clock
 to output). The check allows 1 ps on setup and hold and 3 ps on the latest clock
 to output. The earliest clock to output is set against the model's single arc
@@ -593,85 +596,85 @@ and shows the hold optimism above.
      - block FF
    * - ``pcs_data[0]``
      - setup
-     - -109.6
-     - -109.6
-     - -76.3
-     - -76.3
+     - -46.5
+     - -46.5
+     - -57.9
+     - -57.9
    * - ``pcs_data[0]``
      - hold
-     - 194.9
-     - 194.9
-     - 140.0
-     - 140.0
+     - 147.3
+     - 147.3
+     - 127.6
+     - 127.7
    * - ``peer_in_valid``
      - setup
-     - -186.4
-     - -186.4
-     - -125.0
-     - -125.0
+     - -135.8
+     - -135.8
+     - -106.1
+     - -106.1
    * - ``peer_in_valid``
      - hold
-     - 228.3
-     - 228.3
-     - 149.2
-     - 149.2
+     - 176.8
+     - 176.8
+     - 129.0
+     - 129.0
    * - ``ahb_haddr[0]``
      - setup
-     - 466.7
-     - 466.7
-     - 223.7
-     - 223.7
+     - 533.1
+     - 533.1
+     - 259.0
+     - 259.0
    * - ``ahb_haddr[0]``
      - hold
-     - 12.4
-     - 12.4
-     - 18.5
-     - 18.5
+     - -21.5
+     - -21.5
+     - 2.3
+     - 2.2
    * - ``rst_ref_n``
      - setup
-     - 244.6
-     - 244.6
-     - 124.3
-     - 124.3
+     - 277.2
+     - 277.2
+     - 158.3
+     - 158.3
    * - ``rst_ref_n``
      - hold
-     - 85.4
-     - 85.4
-     - 55.8
-     - 55.8
+     - 71.1
+     - 71.1
+     - 46.6
+     - 46.6
    * - ``dsp_data[0]``
      - clock to output, latest
-     - 483.0
-     - 483.0
-     - 281.2
-     - 281.2
+     - 443.8
+     - 443.8
+     - 267.8
+     - 267.8
    * - ``dsp_data[0]``
      - clock to output, earliest
-     - 483.0
-     - 457.1
-     - 281.2
-     - 270.5
+     - 443.8
+     - 420.9
+     - 267.8
+     - 258.5
    * - ``peer_out_valid``
      - clock to output, latest
-     - 586.0
-     - 586.0
-     - 325.2
-     - 325.2
+     - 539.5
+     - 539.6
+     - 310.1
+     - 310.1
    * - ``peer_out_valid``
      - clock to output, earliest
-     - 586.0
-     - 558.4
-     - 325.2
-     - 314.7
+     - 539.5
+     - 516.4
+     - 310.1
+     - 300.6
    * - ``ahb_hrdata[0]``
      - clock to output, latest
-     - 451.1
-     - 451.0
-     - 229.5
-     - 229.5
+     - 441.7
+     - 441.7
+     - 226.2
+     - 226.2
    * - ``ahb_hrdata[0]``
      - clock to output, earliest
-     - 451.1
-     - 413.9
-     - 229.5
-     - 218.4
+     - 441.7
+     - 403.0
+     - 226.2
+     - 215.2

@@ -61,11 +61,46 @@ The clock trim swapped 14 clock buffers, LVT to SLVT: its SRAM groups moved to -
 the plan's -60. On the routing's extraction it left three result groups out of plan, and sign-off's
 extraction puts the same three out (below).
 
+Sign-off
+--------
+
+The command ran every check in both modes at SS, TT and FF on eight jobs, with the lock beside the
+clone, in 38 minutes::
+
+   SIGNOFF FAIL adige_lmon (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+clocks fails on two items, ``slew/func/TT`` and ``slew/shift/TT``: 85.7 ps against 60 at
+deskew.read_index[6]/CLK, 21 of 19,319 clock pins over. Every other item of clocks passes (port skew at
+every corner and mode). Setup is +5.1 ps at SS (functional) and +4,412.8 ps in shift; hold is +7.0 ps at
+SS and +5.7 ps at FF in both modes. Power is 68.8 mW (register files 20.4 mW of it, as estimated), and
+the static IR drop 1.39% on VDD and 0.91% on VSS. Bench 18 of 18 items, coverage 99.13% of lines and
+98.55% of branches, mutants 30 of 30 and control 19 of 20, gatesim, equiv, rtl, routing, DRC and LVS
+pass. The record check wrote 16 figures to runs/signoff.csv.
+
+Clock slew
+----------
+
+An own probe (OpenSTA on the final database with sign-off's TT parasitics, the platform's TT Liberty
+and the functional SDC) lists the same 21 pins over 60 ps, on two nets:
+
+.. code-block:: text
+
+   deskew.read_index[0..6]    84.5 .. 85.7 ps   clk_sched_sram_net19575    driver clk_sched_sram19576 (BUFx12, LVT)
+   error_bank.rd_data, 14     60.4 .. 73.4 ps   clk_sched_result_net19599  driver clk_sched_result19600 (BUFx12, LVT)
+
+The first is lane 0's FIFO clock buffer, which the schedule hung on a level-5 tap 35 um away and which
+also clocks the deskew's read-index registers (R18's tree stage); R15 read 58.1 ps at the same pin. The
+second is the error bank's result group (64 registers), whose offsets spread over 20.1 ps and which is
+out of plan at FF. Why the two leaf nets are this slow (length, load or the trim) was not looked into.
+Both rows stand in signoff/pending.
+
 Own checks
 ----------
 
 The own checks ran on the final database beside ``signoff run``, each with an output folder of its own
-(scan, xprop and views while sign-off ran; targets and paths once sign-off had written its parasitics):
+(scan, xprop and views while sign-off ran; targets and paths once sign-off had written its parasitics).
+``make signoff`` runs the same steps again after sign-off; those were still running when the session
+ended, so the figures below are from the runs beside it:
 
 - ``make scan``: SCAN CHECK PASS (16 chains, 19,315 scan flops, 2 lockup latches, 0 failures) and SCAN
   SHIFT PASS (20,352 bits checked, 0 errors). Chains 0 to 2 hold 1,208 flops, chains 3 to 15 hold 1,207.
@@ -84,6 +119,19 @@ The own checks ran on the final database beside ``signoff run``, each with an ou
 
   Every SRAM clock pin and every other result group is within plan at both corners; the deskew FIFOs'
   read clocks lie at -1.7 to +9.6 ps against the unscheduled registers.
+- ``make views`` and ``views-check``: every view built; the check ends ``views check: 4 failures``. The
+  SS and FF models have no setup or hold arc for scan_in[0], and the small top finds no check and no
+  timed path at scan_in[0] at SS and at FF. Chain 0 starts on control.ahb.hrdata[0], a clk_fab flop
+  (domains clk_fab, clk_ref, clk_core in the chain table), because the stitch takes the domains by their
+  flops' mean height, while constraints/func_scan.sdc bounds scan_in[0] against clk_ref. Every other
+  item passes: the models stand within 1 ps of the block's checks and 3 ps of its latest clock to
+  output, the early views match at the top, and each of the four broken copies fails.
 - ``make paths``: worst setup at SS +5.1 ps (parser.egp1_q[11] to parser.carry_long_q), worst setup into
   a result register +21.2 ps (error bank); worst hold at FF +5.7 ps in both modes, on a scan path
   (g_lane_bank[0].code_bank.half_valid[11][1] to g_lane[1].lane.align_8b10b.word_data[11]/SI).
+
+CI dry run
+----------
+
+A dry run cloned the repository afresh at 7916ef7 and ran ``bash .ci/run`` with an empty HOME, beside
+R19's global routing, and passed 6 of 6 steps in 19.4 minutes.

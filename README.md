@@ -19,9 +19,9 @@ labelled, supply straps left out. runs/routed_vt.png shows the same database by 
 its wires.
 
 The layout of the current RTL (release 1.4, run R19, run record "R19: the current RTL laid out, release
-1.4") misses two limits, which signoff/pending lists: the clock slew at TT (85.7 ps against 60 at
-deskew.read_index[6], 21 of 19,319 clock pins over) and the offsets of three result groups (up to 4.0
-ps outside their plan). Release 1.3 (commit 4ff903f, run R15) is the last layout with SIGNOFF PASS, and
+1.4") misses two limits and one check of its views, which signoff/pending lists: the clock slew at TT
+(85.7 ps against 60 at deskew.read_index[6], 21 of 19,319 clock pins over), the offsets of three result
+groups (up to 4.0 ps outside their plan), and the models' arcs for scan_in[0]. Release 1.3 (commit 4ff903f, run R15) is the last layout with SIGNOFF PASS, and
 it has the faults that the current RTL mends.
 
 ## Targets and results
@@ -54,7 +54,7 @@ Sign-off's verdict is SIGNOFF FAIL: 27 checks pass and clocks fails on the clock
 | clock-domain crossings | pass in both modes | crossings |
 | scan: 16 chains, lockups at domain changes, shift through every chain | 16 chains of 1,207 or 1,208 flops, 19,315 flops, 2 lockups, 20,352 bits shifted with no error | `make scan` |
 | no control output unknown after reset (four-state) | passes | `make xprop` |
-| hand-off views serve a top | VIEWS_RESULT | `make views-check` |
+| hand-off views serve a top | **missed** on one port: the models have no setup or hold arc for scan_in[0], whose chain now starts in clk_fab while the SDC bounds it against clk_ref (`views check: 4 failures`); otherwise the models stand within 1 ps of the block's checks and 3 ps of its latest clock to output, the small top times clean at SS and FF, and each of the four broken copies fails | `make views-check` |
 
 ## Layout of the repository
 
@@ -102,14 +102,14 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-A dry run in a fresh clone with an empty HOME passed in 29.2 minutes at c241315, beside a layout run
-at eight threads; the run records list the earlier ones.
+A dry run in a fresh clone with an empty HOME passed in 19.4 minutes at 7916ef7, beside R19's global
+routing; the run records list the earlier ones.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
-written. The whole `make signoff` of R14 took 4 hours
-from synthesis to the sign-off verdict on eight threads, 4 hours 43 minutes with the views, of which detailed
-routing took 109 minutes at 41 GB, so it runs with the machine to itself.
+written. The whole `make signoff` of R19 took 5 hours 16 minutes from synthesis to the sign-off
+verdict on eight threads, of which global routing took 81 minutes and detailed routing 138 minutes at
+41 GB, so it runs with the machine to itself.
 
 ## Status
 
@@ -124,8 +124,8 @@ beside it, from an empty build folder, at eight threads; the first release run, 
 stopped in detailed routing and its databases were lost with the machine. In R19 every check of
 `signoff run` passes but clocks, which fails on the clock slew at TT in both modes. The project's own
 checks ran on the same final database beside sign-off, each in an output folder of its own: scan,
-xprop and paths pass, and targets fails on three result groups out of plan. Both misses stand in
-signoff/pending with their figures.
+xprop and paths pass, targets fails on three result groups out of plan, and the views check on the
+models' missing scan_in[0] arcs. Each miss stands in signoff/pending with its figure.
 
 clk_core insertion is judged at the latest unscheduled register at SS (`make targets`), as the
 specification states it: release 1.4 meets it at 342.2 ps (deskew.read_index[6], limit 350), where
@@ -142,7 +142,8 @@ Open:
   lane 0's FIFO clock buffer; its cause beyond that branch was not probed.
 - Release 1.4's offsets: g_lane_bank[0].set_bank 0.4 ps early at SS, error_bank 4.0 ps and
   g_flow_bank[1] 1.7 ps late at FF, against the plan's 15 ps.
-- Release 1.4 is not tagged, since it misses the two limits above.
+- Release 1.4's views: no model arc for scan_in[0], since chain 0 starts in clk_fab and the functional
+  SDC bounds scan_in[0] against clk_ref.
 - A lane that locks within the TS2 run of training has no TS2 start, so alignment waits for the first
   SKIP after training and the packets before it are not counted.
 - A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
@@ -165,6 +166,17 @@ Open:
   corner alone.
 - With the two instances of a port placed face to face (one mirrored about the x axis), the two wires of
   each peer bit cross between them, so the top routes them on two layers (Adige-LMON integration, "Peer wiring").
+
+## Release 1.4
+
+Release 1.4 is the commit tagged v1.4. Its layout is R19's final database, built by one `make signoff`
+at commit e227eb8 from an empty build folder, of the current RTL. It is not signed off: sign-off ends
+SIGNOFF FAIL on the clock slew at TT, `make targets` finds three result groups out of plan, and
+`make views-check` finds no model arc for scan_in[0]; each stands in signoff/pending with its figure,
+and every other check passes. The commits between e227eb8
+and the tag change documents, the pending list, runs/signoff.csv, the pictures and the picture script
+(flow/layout_image.py), none of them an input of the layout. Its hand-off views are those that
+`make views` builds from it.
 
 ## Release 1.3
 
