@@ -37,7 +37,7 @@ Sign-off's verdict is SIGNOFF FAIL: 27 checks pass and clocks fails on the clock
 | one deskewed word every two cycles | `FIGURE cycles_per_word 2.000`; in the storm phase the longest live read and snapshot read took 8 wait states each | bench |
 | bench passes on RTL and on both netlists; mutants caught (bars 26 of 30, 14 of 20) | 12 of 12 runs on the current RTL, 24 of 24 gate-level items; mutants 30 of 30, control mutants 19 of 20 | bench, gatesim, mutants |
 | coverage of lines and branches at least 90% | 99.1% of lines (2,155 of 2,174), 98.5% of branches (813 of 825) | coverage |
-| size: about 117,000 cells at synthesis (the corrected plan) | 125,129 after synthesis, 135,035 standard cells in the final database, 18,705.0 um2 | synthesis, targets |
+| size: about 117,000 cells at synthesis (the corrected plan) | 125,129 after synthesis (sign-off's count; the flow's is 125,147), 135,035 standard cells in the final database, 18,705.0 um2 | synthesis, targets |
 | die area at most 37,481 um2 (outline fixed at RTL freeze) | 229.068 x 163.620 um = 37,480.1 um2 | flow/check_floorplan.tcl, signoff figures |
 | setup at SS in both modes | +5.1 ps (functional), +4,412.8 ps (shift) | slack |
 | hold at SS and FF in both modes | +5.7 ps worst (FF, both modes); +7.0 ps at SS | slack |
