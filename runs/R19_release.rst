@@ -54,7 +54,7 @@ beside it; a CI dry run ran beside the start of global routing.
      - 6 min
      - 135,035 standard cells
    * - sign-off (``signoff run``)
-     - about 35 min
+     - 38 min
      - below
 
 The clock trim swapped 14 clock buffers, LVT to SLVT: its SRAM groups moved to -55..-64 ps at SS against

@@ -216,7 +216,8 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
    * - R19
      - e227eb8 (every stage, from an empty build folder)
      - whole ``make signoff`` from a clean checkout: GDS, sign-off (clocks fails on clock slew at TT), and
-       beside it scan, xprop, targets (three result groups out of plan), paths, views
+       beside it scan, xprop, targets (three result groups out of plan), paths, views (check fails on
+       scan_in[0]'s arcs)
      - 125,147 after synthesis; 135,035 standard cells final
      - +5.1 / 0 (extracted; -24.6 before the swap ECO of 21 cells)
      - +5.7 at FF in both modes
