@@ -135,3 +135,7 @@ CI dry run
 
 A dry run cloned the repository afresh at 7916ef7 and ran ``bash .ci/run`` with an empty HOME, beside
 R19's global routing, and passed 6 of 6 steps in 19.4 minutes.
+
+A second dry run at e6b2f0c, after sign-off, beside the release run's own steps after sign-off, passed
+6 of 6 steps in 19.9 minutes. The commits after it change documents, the pending list and the run
+records only.

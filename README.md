@@ -102,8 +102,8 @@ with its standard library.
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
-A dry run in a fresh clone with an empty HOME passed in 19.4 minutes at 7916ef7, beside R19's global
-routing; the run records list the earlier ones.
+A dry run in a fresh clone with an empty HOME passed in 19.9 minutes at e6b2f0c, beside R19's steps
+after sign-off; the run records list the earlier ones.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
