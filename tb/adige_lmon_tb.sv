@@ -1238,6 +1238,8 @@ module adige_lmon_tb;
         test_counts("variant", "ICRC variant fields and raw packets counters", "variant peer reports");
         next_case("disparity");
         test_counts("disparity", "disparity by sub-block counters", "disparity peer reports");
+        next_case("longglobal");
+        test_counts("longglobal", "long global packets counters", "longglobal peer reports");
       end
       "fcburst": begin
         test_counts("fcburst", "R2 R15 fcburst counters", "R1 R2 peer reports");
@@ -1245,6 +1247,8 @@ module adige_lmon_tb;
         test_counts("minpkt", "minimum packets counters", "minpkt peer reports");
         next_case("creditstorm");
         test_counts("creditstorm", "credit error storm counters", "creditstorm peer reports");
+        next_case("creditslots");
+        test_counts("creditslots", "four credit events in a word counters", "creditslots peer reports");
       end
       "overflow": begin
         test_counts("overflow", "R11 overflow counters", "PEER");

@@ -1,5 +1,6 @@
 """Stimulus recipes for the testbench runs."""
 
+import itertools
 import random
 
 from . import aligner
@@ -816,6 +817,56 @@ def minpkt():
     return stimulus, {"sent": build.link.sent}
 
 
+# Global packets whose PktLen has bits 10:8 set, from SDP offsets 22 to 31. Up to offset 26 the LRH byte with
+# PktLen[10:8] lies in the SDP's word, from 27 on in the next one; at 26 PktLen[7:0] is the next word's first
+# byte. PktLen[7:0] is below 15 in both lengths, so only the high bits make byte 52 (Resv8a) masked. The
+# longest packet of a 4,096-byte MTU is sent at the three offsets around 26.
+LONG_GLOBAL_OFFSETS = range(22, 32)
+LONG_GLOBAL_LENGTHS = (256, 270)
+LONGEST_GLOBAL = 1038
+LONGEST_GLOBAL_OFFSETS = (25, 26, 27)
+LONG_GLOBAL_COVERED = (53, 0)
+
+
+def long_global():
+    """Global packets of 1,026 and 1,082 bytes at each SDP offset from 22 to 31: good, with a Resv8a bit
+    flipped (masked: no error) and with a bit of byte 53 flipped (covered: one ICRC error); and packets of
+    4,154 bytes with a Resv8a bit flipped at offsets 25 to 27."""
+    def body(build):
+        headers = Headers(build.random)
+
+        def send(vl, pkt_len, offset, **options):
+            header_bytes, fields = headers.packet(pk.LNH_GLOBAL, pkt_len)
+            build.to_word(offset)
+            assert len(build.link) % 32 == offset
+            build.data(vl, pkt_len, sl=headers.nonzero(4), lnh=pk.LNH_GLOBAL, headers=header_bytes, **options,
+                       **fields)
+
+        for vl in TRACKED:
+            build.flow_control(vl)
+        build.traffic(100, vls=TRACKED, flow_every=3)
+        for offset in LONG_GLOBAL_OFFSETS:
+            for pkt_len in LONG_GLOBAL_LENGTHS:
+                send(VL_GOOD, pkt_len, offset)
+                for flip in RESV8A_BITS:
+                    send(VL_GLOBAL_MASKED, pkt_len, offset, flip=flip)
+                send(VL_GLOBAL_INVARIANT, pkt_len, offset, flip=LONG_GLOBAL_COVERED)
+            if offset in LONGEST_GLOBAL_OFFSETS:
+                send(VL_GLOBAL_MASKED, LONGEST_GLOBAL, offset, flip=RESV8A_BITS[offset % 2])
+            build.to_word()
+            build.flow_control(VL_GOOD)
+            build.flow_control(VL_GLOBAL_MASKED)
+            build.report(build.random.choice((VL_GOOD, VL_GLOBAL_MASKED)))
+            build.link.ordered_set("SKIP")
+        build.traffic(100, vls=TRACKED, flow_every=3)
+        for vl in TRACKED:
+            build.flow_control(vl)
+
+    stimulus, build = _single(tx.ENCODING_8B10B, 2525, body)
+    intended = len(LONG_GLOBAL_OFFSETS) * len(LONG_GLOBAL_LENGTHS)
+    return stimulus, {"ICRC errors intended, GRH": intended, "sent": build.link.sent}
+
+
 # A code error or a control symbol in the LRH hides VL, SL and PktLen, so such a packet moves the framing
 # count alone. Damage from byte 8 on leaves the packet counted. Each kind has its own VL and SL.
 VL_LRH_DAMAGED = 2
@@ -1629,6 +1680,52 @@ def credit_storm():
     return stimulus, {"sent": build.link.sent}
 
 
+# VLs for the four slots of a word: three tracked ones and one above DATA_VLS
+SLOT_VLS = (0, 1, 2, 6)
+# 1, 2, 3 and 5 blocks
+SLOT_DATA_LENGTHS = (6, 16, 40, 64)
+
+
+def credit_slots():
+    """Words that hold four credit events, on every assignment of VLs 0, 1, 2 and 6 to the slots: a data-packet
+    end at byte 3 and three flow-control packets behind it, then four flow-control packets from byte 0. In
+    every third word one flow-control packet carries an FCTBS 1 to 15 blocks off, and in every fifth one is an
+    Init. Peer reports leave 600 blocks of room, so no FCCL check fails."""
+    def body(build):
+        link = build.link
+        for vl in TRACKED:
+            build.flow_control(vl, op=pk.OP_INIT)
+        build.traffic(100, vls=TRACKED, gap=1)
+        for n, vls in enumerate(itertools.product(SLOT_VLS, repeat=4)):
+            pkt_len = SLOT_DATA_LENGTHS[n % len(SLOT_DATA_LENGTHS)]
+            for first_data in (True, False):
+                build.to_word((-4 * pkt_len) % 32 if first_data else 0)
+                if first_data:
+                    build.data(vls[0], pkt_len)
+                    assert len(link) % 32 == 4
+                wrong = n % 4 if n % 3 == 0 else None
+                init = (n + 2) % 4 if n % 5 == 0 else None
+                for slot in range(1 if first_data else 0, 4):
+                    vl = vls[slot]
+                    options = {}
+                    if slot == wrong:
+                        miss = build.random.randrange(1, 16) * build.random.choice((-1, 1))
+                        options["fctbs"] = (link.blocks_sent[vl] + miss) % 4096
+                    if slot == init:
+                        options["op"] = pk.OP_INIT
+                    build.flow_control(vl, **options)
+                assert len(link) % 32 == (28 if first_data else 0)
+                # room for the peer queue to drain
+                link.idle(16)
+            if n % 8 == 7:
+                build.report(vls[0])
+        build.traffic(100, vls=TRACKED, gap=1)
+        for vl in TRACKED:
+            build.flow_control(vl)
+    stimulus, build = _single(tx.ENCODING_8B10B, 2626, body)
+    return stimulus, {"sent": build.link.sent}
+
+
 CASES = {
     "workload": workload,
     "enc64": enc64,
@@ -1661,4 +1758,6 @@ CASES = {
     "skew64": skew64,
     "tsflip64": flipped_training64,
     "creditstorm": credit_storm,
+    "longglobal": long_global,
+    "creditslots": credit_slots,
 }
