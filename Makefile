@@ -13,7 +13,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all cases cases-check model-test bench function early ci clean image scan scan-selftest xprop targets paths signoff views views-check image-final macro-views
+.PHONY: all cases cases-check model-test bench function faults early ci clean image scan scan-selftest xprop targets paths signoff views views-check image-final macro-views
 
 all: place
 
@@ -38,14 +38,21 @@ bench: macro-views
 function: macro-views
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function -j $(THREADS)
 
+# Deliberate faults in tests/faults/: each patched copy must end BENCH FAIL in a run that its patch names
+FAULTS_BUILD ?= $(BUILD)/faults
+
+faults:
+	python3 tests/faults/run_faults.py --out $(FAULTS_BUILD)
+
 # Constraints and taps on the globally placed database
 early: gplace macro-views
 	signoff run $(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # What CI runs: the README's test command. Every step runs; the last line counts them.
-# The flow stops at global placement there, and runs beside the function checks.
+# The flow stops at global placement there, and runs beside the function checks; the deliberate faults
+# follow it in the same lane.
 CI_FUNCTION_STEPS = model-test cases-check function
-CI_FLOW_STEPS = gplace check-floorplan early
+CI_FLOW_STEPS = gplace check-floorplan early faults
 
 ci:
 	@mkdir -p $(BUILD)/ci; \

@@ -65,6 +65,7 @@ Sign-off's verdict is SIGNOFF FAIL: 27 checks pass and clocks fails on the clock
 | model/ | the Python reference model and the case generator |
 | tests/cases/ | generated stimulus and expected counts, rebuilt by `make cases` |
 | tests/scan/, tests/xprop/, tests/views/, tests/eco/ | the scan chain check, shift simulation and their self-test, the four-state reset simulation, the views check, and the netlist patcher's self-test (its cases in tests/cases/eco/) |
+| tests/faults/ | deliberate one-line RTL faults as patches, each naming the bench runs that must fail on it, and the script that plays them (`make faults`) |
 | doc/ | the plan, the interface specification, integration notes and the review table |
 | constraints/ | SDC for the functional and the scan-shift mode |
 | flow/ | the Tcl flow over the installed ORFS asap7 platform, with the scan, clock-tree and target scripts |
@@ -83,9 +84,10 @@ with its standard library.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases check, bench, coverage and mutants, and beside them the flow to global placement, the floorplan check and `signoff run --early` on that database; the last line counts the steps |
+| `make ci` | the test command: model self-test, cases check, bench, coverage and mutants, and beside them the flow to global placement, the floorplan check, `signoff run --early` on that database and the deliberate faults (`make faults`); the last line counts the steps |
 | `make bench` | the twelve bench runs through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from the model |
+| `make faults` | each patch in tests/faults/ applied to a copy of the RTL, bench and cases, the bench built in Verilator and the patch's runs played; passes when every fault ends BENCH FAIL |
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to global or detailed placement, stage by stage, into build/flow/ |
 | `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global routing with hold repaired in rounds (flow/grt.tcl), detailed routing with fill |
 | `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
@@ -101,7 +103,8 @@ with its standard library.
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
-and beside them the flow to global placement, the floorplan check and `signoff run --early` (6 steps).
+and beside them the flow to global placement, the floorplan check, `signoff run --early` and the
+deliberate faults (7 steps).
 A dry run in a fresh clone with an empty HOME passed in 19.9 minutes at e6b2f0c, beside R19's steps
 after sign-off; the run records list the earlier ones.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
