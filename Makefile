@@ -49,10 +49,10 @@ early: gplace macro-views
 	signoff run $(SIGNOFF) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out $(BUILD)/signoff/early -j $(THREADS)
 
 # What CI runs: the README's test command. Every step runs; the last line counts them.
-# The flow stops at global placement there, and runs beside the function checks; the deliberate faults
-# follow it in the same lane.
-CI_FUNCTION_STEPS = model-test cases-check function
-CI_FLOW_STEPS = gplace check-floorplan early faults
+# The flow stops at global placement there, and runs beside the function checks, which the deliberate
+# faults follow in their lane.
+CI_FUNCTION_STEPS = model-test cases-check function faults
+CI_FLOW_STEPS = gplace check-floorplan early
 
 ci:
 	@mkdir -p $(BUILD)/ci; \

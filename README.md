@@ -84,7 +84,7 @@ with its standard library.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, cases check, bench, coverage and mutants, and beside them the flow to global placement, the floorplan check, `signoff run --early` on that database and the deliberate faults (`make faults`); the last line counts the steps |
+| `make ci` | the test command: model self-test, cases check, bench, coverage, mutants and the deliberate faults (`make faults`), and beside them the flow to global placement, the floorplan check and `signoff run --early` on that database; the last line counts the steps |
 | `make bench` | the twelve bench runs through `signoff run --only lock,design,bench` |
 | `make cases` | regenerates tests/cases/ from the model |
 | `make faults` | each patch in tests/faults/ applied to a copy of the RTL, bench and cases, the bench built in Verilator and the patch's runs played; passes when every fault ends BENCH FAIL |
@@ -103,8 +103,8 @@ with its standard library.
 | `make image`, `make image-final` | the layout pictures of the placed and the final database |
 
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
-and beside them the flow to global placement, the floorplan check, `signoff run --early` and the
-deliberate faults (7 steps).
+the deliberate faults, and beside them the flow to global placement, the floorplan check and
+`signoff run --early` (7 steps).
 A dry run in a fresh clone with an empty HOME passed in 19.9 minutes at e6b2f0c, beside R19's steps
 after sign-off; the run records list the earlier ones.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
