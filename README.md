@@ -105,8 +105,10 @@ with its standard library.
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 the deliberate faults, and beside them the flow to global placement, the floorplan check and
 `signoff run --early` (7 steps).
-A dry run in a fresh clone with an empty HOME passed in 19.9 minutes at e6b2f0c, beside R19's steps
-after sign-off; the run records list the earlier ones.
+A dry run in a fresh clone with an empty HOME passed 7 of 7 in 39.5 minutes at 0763d81, with the machine
+to itself: the function lane took 17 minutes, and the flow lane the rest (synthesis 12.8, floorplan 3.7,
+global placement 15.5 at 218% CPU, the early sign-off 5.5). The same lane's steps took about 20 minutes in
+all in the dry runs before this machine; the run records list those.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
@@ -120,7 +122,8 @@ The current RTL is laid out in release 1.4 (run R19). Unlike release 1.3's RTL, 
 disparity by sub-block, keeps the deskew's encoding select on CONFIG through a core reset, takes deskew
 starts by the rule of the interface document (section Ordered sets and deskew), rotates the credit
 unit's error priority from the last pick, and grants bank 13's reads first (`READ_FIRST` on
-`error_bank`). The bench's twelve runs, the model's tests and the mutants pass on it.
+`error_bank`). The bench's twelve runs, the model's tests and the mutants pass on it, and each
+deliberate fault in tests/faults/ fails the bench (`make faults`, 3 of 3 caught at 0763d81).
 
 R19 is one `make signoff SIGNOFF_FLAGS=--record` at e227eb8 in a fresh clone with the locked limits
 beside it, from an empty build folder, at eight threads; the first release run, R18 at 9bfeedc, was
