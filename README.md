@@ -107,8 +107,8 @@ the deliberate faults, and beside them the flow to global placement, the floorpl
 `signoff run --early` (7 steps).
 A dry run in a fresh clone with an empty HOME passed 7 of 7 in 39.5 minutes at 0763d81, with the machine
 to itself: the function lane took 17 minutes, and the flow lane the rest (synthesis 12.8, floorplan 3.7,
-global placement 15.5 at 218% CPU, the early sign-off 5.5). The same lane's steps took about 20 minutes in
-all in the dry runs before this machine; the run records list those.
+global placement 15.5 at 218% CPU, the early sign-off 5.5). The dry run at e6b2f0c, in an earlier session,
+took 19.9 minutes in all; the run records list it and the ones before.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
