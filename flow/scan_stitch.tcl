@@ -89,16 +89,17 @@ array set members {}
 foreach inst $flops {
   lappend members($::scan_domain($inst)) $inst
 }
-set domain_order {}
+# The domains follow one another in a fixed order, clk_ref, clk_fab and clk_core, so that chain 0 starts in
+# clk_ref and every chain ends in clk_core whatever the placement, as the functional SDC's scan port
+# budgets assume (constraints/func_scan.sdc). The check after the stitch (flow/check_scan_ports.tcl)
+# fails where a chain's first or last flop is in another domain than its port's budget.
+set domain_order {clk_ref clk_fab clk_core}
 foreach clock [array names members] {
-  set sum 0
-  foreach inst $members($clock) {
-    set sum [expr {$sum + [lindex [centre $inst] 1]}]
+  if {$clock ni $domain_order} {
+    error "scan flops in $clock, which has no place in the chain order"
   }
-  lappend domain_order [list $clock [expr {double($sum) / [llength $members($clock)]}]]
 }
-# Domains run from north to south, so one domain's last band lies near the next one's first.
-set domain_order [lmap entry [lsort -real -decreasing -index 1 $domain_order] {lindex $entry 0}]
+set domain_order [lmap clock $domain_order {if {[info exists members($clock)]} {set clock} else continue}]
 
 set sequence {}
 foreach clock $domain_order {
