@@ -1021,25 +1021,30 @@ The schedule is a script step after the tree (``flow/skew_schedule.tcl``). Each
 SRAM's buffer is moved to the tree net, within 100 um, whose arrival lies
 nearest to its planned offset plus the buffer's own delay, and every SRAM that is
 still more than 8 ps off its plan is tried again once the result registers are
-done. The result registers of each bank move onto one BUFx12 at their centroid,
-so that the group shares a leaf; a group of more than 48 registers, or one
-spread over more than 45 um, gets a two-level sub-tree, a buffer for each half
-and one ahead of both. Delay stages (BUFx4, then BUFx2 for the last few
-picoseconds) go in front of a group's buffer, or an SRAM's, while it is more
-than 8 ps early, and a late group loses a stage or moves one level up the tree.
-The registers that drive a deskew FIFO's read address and read enable through
-buffers and inverters alone are clocked from that FIFO's own buffer, because
-the FIFO needs 50 ps of hold and those registers sat on a leaf that arrived
-37 ps before the FIFO's clock on R9. The SDC is then read again with
-``::clock_tree_built`` set, so that the port budgets count from the built tree,
+done. The result registers of each bank are split in halves across the longer
+side until each part holds at most 16 registers within 20 um (half perimeter).
+Each part gets a BUFx12 at its centroid, and a bank of more than one part gets a
+BUFx12 at the bank's centroid ahead of them all, so that no leaf wire of the
+schedule is long enough to break the clock slew limit. Delay stages (BUFx4, then
+BUFx2 for the last few picoseconds) go in front of a group's buffer, or an
+SRAM's, while it is more than 8 ps early, and a late group loses a stage or
+moves one level up the tree. The registers that drive a deskew FIFO's read
+address and read enable through buffers and inverters alone get a clock buffer
+of their own at their centroid, fed from the net that feeds the FIFO's buffer
+and sized (BUFx4 to BUFx12) so that they arrive as near as can be to the FIFO's
+clock, because the FIFO needs 50 ps of hold and those registers sat on a leaf
+that arrived 37 ps before the FIFO's clock on R9. The SDC is then read again
+with ``::clock_tree_built`` set, so that the port budgets count from the built tree,
 and timing is repaired at SS. From global routing on, repair sees SS and FF
 together, with 5 ps of setup margin, 15 ps of hold margin and 15% of slew
-margin over the limits. The hold margin comes from R9: on the endpoints that
+margin over the limits. The flow measures the clock slew of every clock pin
+at TT, a corner that it does not otherwise load, on the tree stage's wire
+estimate and again on the routing's extraction (``flow/clock_slew.tcl``), and
+stops on a pin over the limit before global routing or before the clock trim.
+The hold margin comes from R9: on the endpoints that
 repair had left at its margin, extraction took at most 8.5 ps of FF hold, and
 at most 14.4 ps on those up to 20 ps above it (``flow/parasitic_correlation.tcl``).
-Lane bank 0's code group and flow bank 0's group are aimed at their plan less
-the bias between the tree's estimate and the extraction that run R14 measured
-for them. After detailed routing a clock trim stage (``flow/clock_trim.tcl``)
+Every group is aimed at its plan. After detailed routing a clock trim stage (``flow/clock_trim.tcl``)
 measures every group at SS and FF on the routing's extraction, and a group with
 a pin more than 7.5 ps from its plan's centre gets threshold-voltage swaps on
 the buffers that clock it alone, as long as hold at its sinks stays at the 15 ps

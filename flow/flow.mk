@@ -18,7 +18,8 @@ FLOW_ORFS = cd $(FLOW_BUILD) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Mak
 
 FLOW_FLOORPLAN_SCRIPTS = $(addprefix $(FLOW_SOURCE)/,floorplan.tcl scan_swap.tcl pins.tcl macros.tcl pdn.tcl)
 
-.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts grt route trim eco eco-cells final FORCE
+.PHONY: synth floorplan gplace place check-floorplan scan-stitch cts cts-slew grt route route-slew trim eco eco-cells \
+	final FORCE
 
 # Content stamps
 # A fresh checkout gives every file a new date, so each stage waits on a stamp that is rewritten only when
@@ -28,9 +29,11 @@ FLOW_STAMP_synth = $(FLOW_RTL) $(FLOW_SOURCE)/config.mk $(FLOW_SOURCE)/synth_mem
 FLOW_STAMP_floorplan = $(FLOW_SDC) $(FLOW_FLOORPLAN_SCRIPTS)
 FLOW_STAMP_place = $(FLOW_SOURCE)/place.tcl
 FLOW_STAMP_check = $(FLOW_SOURCE)/check_place.tcl $(FLOW_SDC)
-FLOW_STAMP_scan = $(FLOW_SOURCE)/scan_stitch.tcl
+FLOW_STAMP_scan = $(addprefix $(FLOW_SOURCE)/,scan_stitch.tcl check_scan_ports.tcl) \
+	$(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/func_scan.sdc
 FLOW_STAMP_cts = $(FLOW_SOURCE)/config_route.mk $(addprefix $(FLOW_SOURCE)/,cts.tcl skew_schedule.tcl)
 FLOW_STAMP_grt = $(FLOW_SOURCE)/grt.tcl
+FLOW_STAMP_slew = $(addprefix $(FLOW_SOURCE)/,clock_slew.tcl flow.mk) $(FLOW_SDC)
 
 FLOW_STAMP_trim = $(addprefix $(FLOW_SOURCE)/,clock_trim.tcl eco_apply.tcl config_route.mk flow.mk) $(FLOW_SDC)
 FLOW_STAMP_eco = $(addprefix $(FLOW_SOURCE)/,eco.tcl eco_apply.tcl config_route.mk) $(FLOW_SDC)
@@ -96,6 +99,8 @@ check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # Scan chains
 # The stitched database starts a flow variant of its own, so that the placement stays as ORFS left it.
+# The scan port check (check_scan_ports.tcl) then times each scan port against its chain in the functional
+# mode, and the stage fails where a port's budget names another domain than its chain's end.
 FLOW_SCAN_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/scan
 FLOW_SCAN_BUILD   = $(FLOW_BUILD)/scan
 
@@ -107,6 +112,11 @@ $(FLOW_SCAN_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/sca
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) $(FLOW_SOURCE)/scan_stitch.tcl \
 	  > $(FLOW_SCAN_BUILD)/stitch.log 2>&1 || { tail -20 $(FLOW_SCAN_BUILD)/stitch.log; exit 1; }
 	grep -E '^(total|Scan stitch)' $(FLOW_SCAN_BUILD)/stitch.log
+	libs="$$($(FLOW_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')"; \
+	FLOW_LIBS="$$libs" FLOW_DB=$(FLOW_SCAN_BUILD)/scan_stitched.odb FLOW_ROOT=$(FLOW_ROOT) \
+	  openroad -no_init -no_splash -exit $(FLOW_SOURCE)/check_scan_ports.tcl > $(FLOW_SCAN_BUILD)/ports.log 2>&1; \
+	grep -E '^(FAIL|SCAN PORTS)' $(FLOW_SCAN_BUILD)/ports.log; \
+	grep -q '^SCAN PORTS PASS' $(FLOW_SCAN_BUILD)/ports.log || { tail -20 $(FLOW_SCAN_BUILD)/ports.log; exit 1; }
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_SCAN_RESULTS)/3_place.sdc
 	cp $(FLOW_SCAN_BUILD)/scan_stitched.odb $@
 
@@ -133,11 +143,38 @@ final: $(FLOW_FINAL_RESULTS)/6_final.gds
 $(FLOW_SCAN_RESULTS)/4_cts.odb: $(FLOW_SCAN_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha $(FLOW_STAMPS)/floorplan.sha
 	$(FLOW_ORFS_ROUTE) do-cts
 
-$(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+$(FLOW_SCAN_RESULTS)/5_1_grt.odb: $(FLOW_SCAN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha | $(FLOW_BUILD)/cts.slew
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) PRE_GLOBAL_ROUTE_TCL=$(FLOW_SOURCE)/grt.tcl do-grt
 
 $(FLOW_SCAN_RESULTS)/5_route.odb: $(FLOW_SCAN_RESULTS)/5_1_grt.odb
 	$(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Clock slew at TT (clock_slew.tcl)
+# Sign-off bounds the slew at every clock pin at TT, a corner that the flow does not load. The tree
+# stage's database is measured at TT with the wires estimated from placement, as the schedule saw them,
+# and the routed database with OpenRCX's extraction. A pin over sign-off's limit stops the run there,
+# before global routing or before the trim.
+FLOW_SLEW_LIMIT_TREE  = 60
+FLOW_SLEW_LIMIT_ROUTE = 60
+FLOW_SLEW = $(FLOW_ORFS_ROUTE) run RUN_SCRIPT=$(FLOW_SOURCE)/clock_slew.tcl
+
+define FLOW_SLEW_RUN
+	rm -f $@
+	export SLEW_DB=$< SLEW_CORNER=TT SLEW_PARASITICS=$(1) SLEW_LIMIT=$(2); \
+	  $(FLOW_SLEW) RUN_LOG_NAME_STEM=$(3) > /dev/null
+	grep -E '^(CLOCK SLEW|  )' $(FLOW_ECO_LOG)/$(3).log
+	grep -q '^CLOCK SLEW PASS' $(FLOW_ECO_LOG)/$(3).log
+	touch $@
+endef
+
+cts-slew: $(FLOW_BUILD)/cts.slew
+route-slew: $(FLOW_BUILD)/route.slew
+
+$(FLOW_BUILD)/cts.slew: $(FLOW_SCAN_RESULTS)/4_cts.odb $(FLOW_STAMPS)/slew.sha
+	$(call FLOW_SLEW_RUN,placement,$(FLOW_SLEW_LIMIT_TREE),4_2_slew)
+
+$(FLOW_BUILD)/route.slew: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/slew.sha
+	$(call FLOW_SLEW_RUN,extracted,$(FLOW_SLEW_LIMIT_ROUTE),5_4_slew)
 
 # Clock trim on the routed database (clock_trim.tcl, eco_apply.tcl)
 # The tree stage aims each scheduled group with the placement's wire estimate, and on R14 extraction
@@ -151,7 +188,7 @@ FLOW_TRIM_RESULTS = $(FLOW_BUILD)/results/asap7/adige_lmon/trim
 FLOW_TRIM_ENV = export TRIM_INPUT_DB=$(FLOW_SCAN_RESULTS)/5_route.odb TRIM_RESULTS_DIR=$(FLOW_TRIM_RESULTS) \
 	TRIM_CENTRE=7.5 TRIM_SETUP_FLOOR=-15
 
-$(FLOW_TRIM_RESULTS)/5_trim.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/trim.sha
+$(FLOW_TRIM_RESULTS)/5_trim.odb: $(FLOW_SCAN_RESULTS)/5_route.odb $(FLOW_STAMPS)/trim.sha | $(FLOW_BUILD)/route.slew
 	rm -rf $(FLOW_TRIM_RESULTS)
 	mkdir -p $(FLOW_TRIM_RESULTS)
 	$(FLOW_TRIM_ENV); $(FLOW_ORFS_ROUTE) $(FLOW_CORNERS) run RUN_SCRIPT=$(FLOW_SOURCE)/clock_trim.tcl \

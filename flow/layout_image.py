@@ -32,7 +32,7 @@ UNITS = [
 
 # Cells that CTS, the resizer, the skew schedule and scan stitching add, by name
 BUFFER_NAME = re.compile(
-    r"^((hold|place|rebuffer|load_slew|wire|input|output|split|max_length|clkload|clk_sched_result|clk_sched_sram|clk_sched_trim)\d+"
+    r"^((hold|place|rebuffer|load_slew|wire|input|output|split|max_length|clkload|clk_sched_result|clk_sched_sram|clk_sched_index|clk_sched_trim)\d+"
     r"|clkbuf_|delaybuf_|scan_in_buffer_|scan_out_buffer_|scan_in_repeater_|scan_out_repeater_|scan_lockup_)")
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 # ABC's gates and the gates that repair_timing clones carry no unit in their names

@@ -8,6 +8,11 @@ namespace eval clock_schedule {
   variable sram_cell BUFx12_ASAP7_75t_L
   variable result_cell BUFx12_ASAP7_75t_L
   variable tolerance 8.0
+  # Largest leaf of a result group's sub-tree: registers, and half perimeter in um
+  variable leaf_count 16
+  variable leaf_span 20.0
+  # Sizes tried for the buffer of a deskew FIFO's read-index registers
+  variable index_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
   # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate.
   # R15 aimed lane bank 0's code group 9.4 ps early and flow bank 0's 3.9 ps late for R14's biases, and
   # its own routing then moved both by about -3 ps like every other group (+54.2 to +50.3 and +67.6 to
@@ -380,36 +385,6 @@ foreach inst $srams {
   clock_schedule::tap_sram $inst $mean $taps
 }
 
-# Deskew read addresses
-# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
-# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
-# registers that drive the read address and enable through buffers and inverters alone are therefore
-# clocked from the FIFO's buffer.
-set moved 0
-foreach inst $srams {
-  if {[clock_schedule::is_bank_sram $inst]} {
-    continue
-  }
-  set clock_net [[$inst findITerm rclk] getNet]
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set flop [clock_schedule::launching_flop $iterm]
-    if {$flop eq ""} {
-      continue
-    }
-    set clock_pin [$flop findITerm CLK]
-    if {[$clock_pin getNet] ne $clock_net} {
-      $clock_pin disconnect
-      $clock_pin connect $clock_net
-      incr moved
-    }
-  }
-}
-puts "deskew read-address registers moved onto their FIFO's clock buffer: $moved"
-estimate_parasitics -placement
-
 # Result registers
 # Each bank's result registers move onto one BUFx12 at their centroid, so that the whole group shares a
 # leaf and arrives within a few picoseconds. The buffer stays on a leaf net of the tree and is trimmed to
@@ -453,42 +428,53 @@ proc clock_schedule::centroid {pins} {
   list [expr {$x / [llength $pins] / $micron}] [expr {$y / [llength $pins] / $micron}]
 }
 
-proc clock_schedule::buffer_group {pins location} {
+proc clock_schedule::buffer_group {pins location {name clk_sched_result}} {
   insert_buffer -buffer_cell $clock_schedule::result_cell -net [[[lindex $pins 0] getNet] getName] \
     -load_pins [lmap pin $pins {sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}] \
-    -location $location -buffer_name clk_sched_result -net_name clk_sched_result_net
+    -location $location -buffer_name $name -net_name ${name}_net
   return [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
 }
 
-# A group of more than 24 registers, or one spread over more than 30 um (half perimeter), gets a
-# two-level sub-tree: a buffer at each half's centroid, split across the longer side, and one in front
-# of both at the group's centroid. On R12 the limit was 48 registers and 45 um, and a 46-register group
-# on one BUFx12 (14.5 x 14.6 um) reached 68.3 ps of clock slew at TT (at most 60) behind 32.5 ps at the
-# buffer's output: the leaf wire's resistance, not the buffer, set it. The same wire spread the group's
-# arrivals by 18 ps at FF, where the wire's share of the delay is larger.
-dict for {bank pins} $banks {
+# A group is split in halves across its longer side until each part holds at most leaf_count registers
+# within leaf_span um (half perimeter). Each part gets a buffer at its centroid, and a group of more than
+# one part gets one buffer in front of them all at the group's centroid. On R12, 46 registers on one
+# BUFx12 (14.5 x 14.6 um) reached 68.3 ps of clock slew at TT (at most 60) behind 32.5 ps at the buffer's
+# output: the leaf wire's resistance, not the buffer, set it. On R19, halves of 32 registers of the error
+# bank's group reached 73.4 ps, and the same wires spread the group's arrivals over 20 ps at FF.
+proc clock_schedule::split_group {pins} {
+  variable leaf_count
+  variable leaf_span
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
   set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
   set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
   set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($micron)}]
   set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
-  set location [clock_schedule::centroid $pins]
-  if {[llength $pins] <= 24 && $width + $height <= 30.0} {
-    clock_schedule::buffer_group $pins $location
-    continue
+  if {[llength $pins] <= $leaf_count && $width + $height <= $leaf_span} {
+    return [list $pins]
   }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -command [list apply {{axis a b} {
     expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
   }} $axis] $pins]
   set half [expr {[llength $sorted] / 2}]
+  concat [split_group [lrange $sorted 0 [expr {$half - 1}]]] [split_group [lrange $sorted $half end]]
+}
+
+dict for {bank pins} $banks {
+  set location [clock_schedule::centroid $pins]
+  set parts [clock_schedule::split_group $pins]
+  if {[llength $parts] == 1} {
+    clock_schedule::buffer_group $pins $location
+    continue
+  }
   set inputs {}
-  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+  foreach part $parts {
     set buffer [clock_schedule::buffer_group $part [clock_schedule::centroid $part]]
     lappend inputs [$buffer findITerm A]
   }
   clock_schedule::buffer_group $inputs $location
-  puts [format "result registers of %s on a two-level sub-tree (%d registers, %.1f x %.1f um)" $bank \
-    [llength $pins] $width $height]
+  puts [format "result registers of %s on a two-level sub-tree: %d registers in %d parts of %s" $bank \
+    [llength $pins] [llength $parts] [join [lmap part $parts {llength $part}] ,]]
 }
 estimate_parasitics -placement
 
@@ -528,6 +514,69 @@ foreach inst $srams {
   if {[clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]] - $offset < -$clock_schedule::tolerance} {
     clock_schedule::trim [$inst getName] [$buffer findITerm A] [list $rclk] $offset
   }
+}
+
+# Deskew read addresses
+# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
+# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
+# registers that drive a FIFO's read address and enable through buffers and inverters alone therefore get
+# a clock buffer of their own at their centroid, fed from the net that feeds the FIFO's clock buffer, and
+# of the size whose arrival at them comes nearest to the FIFO's clock pin. Hung on the FIFO's own buffer
+# instead, they lie at the end of a leaf wire that runs from the FIFO's clock pins to the deskew logic:
+# on R19 that wire was about 35 um and gave them 85.7 ps of clock slew at TT (at most 60). A register
+# that feeds several FIFOs goes with the last of them.
+set index_owner [dict create]
+foreach inst $srams {
+  if {[clock_schedule::is_bank_sram $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flop [clock_schedule::launching_flop $iterm]
+    if {$flop ne ""} {
+      dict set index_owner [$flop getName] [list $inst $flop]
+    }
+  }
+}
+set index_groups [dict create]
+dict for {name entry} $index_owner {
+  lassign $entry inst flop
+  dict lappend index_groups [$inst getName] [$flop findITerm CLK]
+}
+dict for {fifo_name pins} $index_groups {
+  set fifo [$block findInst $fifo_name]
+  set rclk [$fifo findITerm rclk]
+  set feed [[[clock_schedule::driver [$rclk getNet]] getInst] findITerm A]
+  set feed_net [$feed getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $feed_net
+  }
+  estimate_parasitics -placement
+  set buffer [clock_schedule::buffer_group $pins [clock_schedule::centroid $pins] clk_sched_index]
+  estimate_parasitics -placement
+  set best_master [$buffer getMaster]
+  set best_error [expr {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]])}]
+  foreach cell $clock_schedule::index_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "no cell $cell"
+    }
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]])}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best_master
+  estimate_parasitics -placement
+  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
+    $fifo_name [llength $pins] [$buffer getName] [$best_master getName] \
+    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
 }
 
 # The SRAMs' later taps and stages load the tree above the result buffers, so each result group that is
