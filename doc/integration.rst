@@ -455,10 +455,12 @@ reset and clocks every flop from ``scan_clk`` through the domain's clock mux.
 are those of `Port budgets`_ at the 10 ns ``scan_clk`` period.
 
 The 16 chains run from ``scan_in[15:0]`` to ``scan_out[15:0]``, each through a
-BUFx2 beside its ports. Chain 0 takes the domains in the order of their flops'
-mean height, north first, so the order follows the placement. In release 1.4 it
-starts in clk_fab, while the functional SDC bounds ``scan_in[0]`` against
-clk_ref, so the timing models carry no setup or hold arc for ``scan_in[0]``.
+BUFx2 beside its ports. Chain 0 takes the domains in a fixed order, clk_ref,
+then clk_fab, then clk_core, whatever the placement, so it starts in clk_ref,
+and every chain ends in clk_core. The functional SDC bounds ``scan_in[0]``
+against clk_ref and the other scan ports against clk_core, and the flow's
+check after the stitch fails where a port's budget names another domain than
+its chain's first or last flop.
 
 .. list-table::
    :header-rows: 1
@@ -468,7 +470,7 @@ clk_ref, so the timing models carry no setup or hold arc for ``scan_in[0]``.
      - domains
      - lockup latches
    * - 0
-     - clk_fab, then clk_ref, then clk_core (release 1.4, run R19)
+     - clk_ref, then clk_fab, then clk_core
      - 2, one at each change of domain
    * - 1 to 15
      - clk_core

@@ -1106,8 +1106,13 @@ There are 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, of 1,207 or
 1,208 flops. Flops are taken domain by domain, in horizontal bands that run
 alternately east and west. The scan ports sit together on the south edge while a
 chain can start or end anywhere, so each port's line gets a BUFx4 repeater every
-60 um (54 of them on R12's placement) to keep its slew inside the limit. Chain 0 passes through the three domains, taken in the order of their flops'
-mean height (in release 1.4, run R19: clk_fab, clk_ref, clk_core), through two DLLx1 lockup latches, and the other 15 chains are all clk_core. A
+60 um (54 of them on R12's placement) to keep its slew inside the limit. Chain 0
+passes through the three domains in a fixed order, clk_ref, clk_fab and then
+clk_core, through two DLLx1 lockup latches, and the other 15 chains are all
+clk_core, so chain 0 starts in clk_ref and every chain ends in clk_core, as the
+functional SDC's scan port budgets assume. After the stitch the flow times each
+scan port against its chain in the functional mode (``flow/check_scan_ports.tcl``)
+and stops where a port has no timed path or its path crosses domains. A
 synchroniser's first stage is never the last flop of a chain or the flop ahead of
 a lockup latch, because its output must feed only the second stage. The two
 reset synchroniser flops (DFFASRHQNx1) are not scanned. Each ``scan_in`` port
