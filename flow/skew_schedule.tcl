@@ -12,7 +12,8 @@ namespace eval clock_schedule {
   variable leaf_count 16
   variable leaf_span 20.0
   # Sizes tried for the buffer of a deskew FIFO's read-index registers
-  variable index_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+  variable index_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L}
   # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate.
   # R15 aimed lane bank 0's code group 9.4 ps early and flow bank 0's 3.9 ps late for R14's biases, and
   # its own routing then moved both by about -3 ps like every other group (+54.2 to +50.3 and +67.6 to
@@ -329,6 +330,26 @@ proc clock_schedule::tap_sram {inst mean taps} {
   puts [format "SRAM %s on %s, %.1f ps from plan" [$inst getName] $best $best_error]
 }
 
+# Centroid of a set of pins (um), and a buffer there that takes them over from their net
+proc clock_schedule::centroid {pins} {
+  set micron [[ord::get_db_block] getDbUnitsPerMicron]
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  list [expr {$x / [llength $pins] / $micron}] [expr {$y / [llength $pins] / $micron}]
+}
+
+proc clock_schedule::buffer_group {pins location {name clk_sched_result}} {
+  insert_buffer -buffer_cell $clock_schedule::result_cell -net [[[lindex $pins 0] getNet] getName] \
+    -load_pins [lmap pin $pins {sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}] \
+    -location $location -buffer_name $name -net_name ${name}_net
+  return [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
+}
+
 # Functional clocks only
 # scan_clk reaches every sink through the same muxes and would mask clk_core's arrivals.
 set_case_analysis 0 [get_ports scan_mode]
@@ -385,6 +406,77 @@ foreach inst $srams {
   clock_schedule::tap_sram $inst $mean $taps
 }
 
+# Deskew read addresses
+# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
+# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
+# registers that drive a FIFO's read address and enable through buffers and inverters alone are therefore
+# clocked from the FIFO's clock buffer, through a buffer of their own at their centroid, of the size whose
+# arrival at them comes nearest to the FIFO's clock pin. Hung on the FIFO's buffer directly, they would lie
+# at the end of a leaf wire of some 35 um from the FIFO's clock pins to the deskew logic, which breaks the
+# clock slew limit at TT; fed from the net that feeds the FIFO's buffer, the new buffer's wire would slow
+# that tree net and every sink below it. The SRAM taps that follow move the FIFO's buffer and this one
+# together.
+# A register that feeds several FIFOs goes with the last of them.
+set index_owner [dict create]
+foreach inst $srams {
+  if {[clock_schedule::is_bank_sram $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flop [clock_schedule::launching_flop $iterm]
+    if {$flop ne ""} {
+      dict set index_owner [$flop getName] [list $inst $flop]
+    }
+  }
+}
+
+# The size of the read-index registers' buffer whose arrival at them lies nearest to the FIFO's clock pin
+proc clock_schedule::size_index {buffer pins rclk} {
+  variable index_cells
+  set best_master [$buffer getMaster]
+  set best_error [expr {abs([offset $pins [arrival $rclk]])}]
+  foreach cell $index_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "no cell $cell"
+    }
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {abs([offset $pins [arrival $rclk]])}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best_master
+  estimate_parasitics -placement
+}
+
+set index_groups [dict create]
+dict for {name entry} $index_owner {
+  lassign $entry inst flop
+  dict lappend index_groups [$inst getName] [$flop findITerm CLK]
+}
+dict for {fifo_name pins} $index_groups {
+  set fifo [$block findInst $fifo_name]
+  set rclk [$fifo findITerm rclk]
+  set fifo_net [$rclk getNet]
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $fifo_net
+  }
+  estimate_parasitics -placement
+  set buffer [clock_schedule::buffer_group $pins [clock_schedule::centroid $pins] clk_sched_index]
+  estimate_parasitics -placement
+  clock_schedule::size_index $buffer $pins $rclk
+  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
+    $fifo_name [llength $pins] [$buffer getName] [[$buffer getMaster] getName] \
+    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
+}
+
 # Result registers
 # Each bank's result registers move onto one BUFx12 at their centroid, so that the whole group shares a
 # leaf and arrives within a few picoseconds. The buffer stays on a leaf net of the tree and is trimmed to
@@ -416,31 +508,12 @@ dict for {bank pins} $banks {
 }
 estimate_parasitics -placement
 
-proc clock_schedule::centroid {pins} {
-  set micron [[ord::get_db_block] getDbUnitsPerMicron]
-  set x 0.0
-  set y 0.0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x}]
-    set y [expr {$y + $pin_y}]
-  }
-  list [expr {$x / [llength $pins] / $micron}] [expr {$y / [llength $pins] / $micron}]
-}
-
-proc clock_schedule::buffer_group {pins location {name clk_sched_result}} {
-  insert_buffer -buffer_cell $clock_schedule::result_cell -net [[[lindex $pins 0] getNet] getName] \
-    -load_pins [lmap pin $pins {sta::find_pin "[[$pin getInst] getName]/[[$pin getMTerm] getName]"}] \
-    -location $location -buffer_name $name -net_name ${name}_net
-  return [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
-}
-
 # A group is split in halves across its longer side until each part holds at most leaf_count registers
 # within leaf_span um (half perimeter). Each part gets a buffer at its centroid, and a group of more than
-# one part gets one buffer in front of them all at the group's centroid. On R12, 46 registers on one
-# BUFx12 (14.5 x 14.6 um) reached 68.3 ps of clock slew at TT (at most 60) behind 32.5 ps at the buffer's
-# output: the leaf wire's resistance, not the buffer, set it. On R19, halves of 32 registers of the error
-# bank's group reached 73.4 ps, and the same wires spread the group's arrivals over 20 ps at FF.
+# one part gets one buffer in front of them all at the group's centroid. A longer leaf wire, not the
+# buffer, sets the clock slew at the far registers: 46 registers on one BUFx12 over 14.5 x 14.6 um, or 32
+# over half of the error bank's group, break the limit of 60 ps at TT, and the same wires spread a
+# group's arrivals by up to 20 ps at FF.
 proc clock_schedule::split_group {pins} {
   variable leaf_count
   variable leaf_span
@@ -516,79 +589,20 @@ foreach inst $srams {
   }
 }
 
-# Deskew read addresses
-# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
-# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
-# registers that drive a FIFO's read address and enable through buffers and inverters alone therefore get
-# a clock buffer of their own at their centroid, fed from the net that feeds the FIFO's clock buffer, and
-# of the size whose arrival at them comes nearest to the FIFO's clock pin. Hung on the FIFO's own buffer
-# instead, they lie at the end of a leaf wire that runs from the FIFO's clock pins to the deskew logic:
-# on R19 that wire was about 35 um and gave them 85.7 ps of clock slew at TT (at most 60). A register
-# that feeds several FIFOs goes with the last of them.
-set index_owner [dict create]
-foreach inst $srams {
-  if {[clock_schedule::is_bank_sram $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set flop [clock_schedule::launching_flop $iterm]
-    if {$flop ne ""} {
-      dict set index_owner [$flop getName] [list $inst $flop]
-    }
-  }
-}
-set index_groups [dict create]
-dict for {name entry} $index_owner {
-  lassign $entry inst flop
-  dict lappend index_groups [$inst getName] [$flop findITerm CLK]
-}
-dict for {fifo_name pins} $index_groups {
-  set fifo [$block findInst $fifo_name]
-  set rclk [$fifo findITerm rclk]
-  set feed [[[clock_schedule::driver [$rclk getNet]] getInst] findITerm A]
-  set feed_net [$feed getNet]
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $feed_net
-  }
-  estimate_parasitics -placement
-  set buffer [clock_schedule::buffer_group $pins [clock_schedule::centroid $pins] clk_sched_index]
-  estimate_parasitics -placement
-  set best_master [$buffer getMaster]
-  set best_error [expr {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]])}]
-  foreach cell $clock_schedule::index_cells {
-    set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} {
-      error "no cell $cell"
-    }
-    $buffer swapMaster $master
-    estimate_parasitics -placement
-    set error [expr {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]])}]
-    if {$error < $best_error} {
-      set best_master $master
-      set best_error $error
-    }
-  }
-  $buffer swapMaster $best_master
-  estimate_parasitics -placement
-  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
-    $fifo_name [llength $pins] [$buffer getName] [$best_master getName] \
-    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
-}
-
-# The SRAMs' later taps and stages load the tree above the result buffers, so each result group that is
-# now more than the tolerance from plan is trimmed once more, either way.
+# The SRAMs' later taps and stages load the tree above the result buffers, so
+# each result group that is now more than the tolerance from plan is trimmed once more, either way; a
+# late group that a level up leaves early by more than the tolerance then gets delay stages.
 dict for {bank pins} $banks {
   set aim [clock_schedule::result_aim $bank]
   set error [expr {[clock_schedule::offset $pins [clock_schedule::mean_unscheduled]] - $aim}]
   set buffer [clock_schedule::group_head $pins]
+  if {$error > $clock_schedule::tolerance} {
+    clock_schedule::untrim "$bank results" [$buffer findITerm A] $pins $aim
+    set error [expr {[clock_schedule::offset $pins [clock_schedule::mean_unscheduled]] - $aim}]
+  }
+  # A level up can leave the group early by more than the tolerance, and delay stages then take it back
   if {$error < -$clock_schedule::tolerance} {
     clock_schedule::trim "$bank results" [$buffer findITerm A] $pins $aim
-  } elseif {$error > $clock_schedule::tolerance} {
-    clock_schedule::untrim "$bank results" [$buffer findITerm A] $pins $aim
   }
 }
 
@@ -596,6 +610,12 @@ dict for {bank pins} $banks {
 set mean [clock_schedule::mean_unscheduled]
 foreach inst $srams {
   puts [format "SCHEDULE sram %s %+.1f ps" [$inst getName] [expr {[clock_schedule::arrival [$inst findITerm rclk]] - $mean}]]
+}
+dict for {fifo_name pins} $index_groups {
+  set offsets [lmap pin $pins {expr {[clock_schedule::arrival $pin] - $mean}}]
+  puts [format "SCHEDULE index %s %d registers %+.1f to %+.1f ps (FIFO %+.1f)" $fifo_name [llength $pins] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] \
+    [expr {[clock_schedule::arrival [[$block findInst $fifo_name] findITerm rclk]] - $mean}]]
 }
 dict for {bank pins} $banks {
   set offsets [lmap pin $pins {expr {[clock_schedule::arrival $pin] - $mean}}]
