@@ -11,7 +11,8 @@ namespace eval clock_schedule {
   # Largest leaf of a result group's sub-tree: registers, and half perimeter in um
   variable leaf_count 16
   variable leaf_span 20.0
-  # Sizes tried for the buffer of a deskew FIFO's read-index registers
+  # Reach of the tap search for the buffer of a deskew FIFO's read-index registers (um), and its sizes
+  variable index_reach 60.0
   variable index_cells {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L
     BUFx2_ASAP7_75t_L}
   # Aim of a result group, where the routing's extraction was seen to move it from the tree's estimate.
@@ -406,77 +407,6 @@ foreach inst $srams {
   clock_schedule::tap_sram $inst $mean $taps
 }
 
-# Deskew read addresses
-# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
-# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
-# registers that drive a FIFO's read address and enable through buffers and inverters alone are therefore
-# clocked from the FIFO's clock buffer, through a buffer of their own at their centroid, of the size whose
-# arrival at them comes nearest to the FIFO's clock pin. Hung on the FIFO's buffer directly, they would lie
-# at the end of a leaf wire of some 35 um from the FIFO's clock pins to the deskew logic, which breaks the
-# clock slew limit at TT; fed from the net that feeds the FIFO's buffer, the new buffer's wire would slow
-# that tree net and every sink below it. The SRAM taps that follow move the FIFO's buffer and this one
-# together.
-# A register that feeds several FIFOs goes with the last of them.
-set index_owner [dict create]
-foreach inst $srams {
-  if {[clock_schedule::is_bank_sram $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
-      continue
-    }
-    set flop [clock_schedule::launching_flop $iterm]
-    if {$flop ne ""} {
-      dict set index_owner [$flop getName] [list $inst $flop]
-    }
-  }
-}
-
-# The size of the read-index registers' buffer whose arrival at them lies nearest to the FIFO's clock pin
-proc clock_schedule::size_index {buffer pins rclk} {
-  variable index_cells
-  set best_master [$buffer getMaster]
-  set best_error [expr {abs([offset $pins [arrival $rclk]])}]
-  foreach cell $index_cells {
-    set master [[ord::get_db] findMaster $cell]
-    if {$master eq "NULL"} {
-      error "no cell $cell"
-    }
-    $buffer swapMaster $master
-    estimate_parasitics -placement
-    set error [expr {abs([offset $pins [arrival $rclk]])}]
-    if {$error < $best_error} {
-      set best_master $master
-      set best_error $error
-    }
-  }
-  $buffer swapMaster $best_master
-  estimate_parasitics -placement
-}
-
-set index_groups [dict create]
-dict for {name entry} $index_owner {
-  lassign $entry inst flop
-  dict lappend index_groups [$inst getName] [$flop findITerm CLK]
-}
-dict for {fifo_name pins} $index_groups {
-  set fifo [$block findInst $fifo_name]
-  set rclk [$fifo findITerm rclk]
-  set fifo_net [$rclk getNet]
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $fifo_net
-  }
-  estimate_parasitics -placement
-  set buffer [clock_schedule::buffer_group $pins [clock_schedule::centroid $pins] clk_sched_index]
-  estimate_parasitics -placement
-  clock_schedule::size_index $buffer $pins $rclk
-  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
-    $fifo_name [llength $pins] [$buffer getName] [[$buffer getMaster] getName] \
-    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
-}
-
 # Result registers
 # Each bank's result registers move onto one BUFx12 at their centroid, so that the whole group shares a
 # leaf and arrives within a few picoseconds. The buffer stays on a leaf net of the tree and is trimmed to
@@ -589,7 +519,128 @@ foreach inst $srams {
   }
 }
 
-# The SRAMs' later taps and stages load the tree above the result buffers, so
+# Deskew read addresses
+# A deskew FIFO needs 50 ps of hold on its read address, and its read-index registers sat on a leaf that
+# arrived earlier than the FIFO's own clock buffer, which left hold short at FF after repair. The
+# registers that drive a FIFO's read address and enable through buffers and inverters alone therefore get
+# a buffer of their own at their centroid, tapped, staged and sized like an SRAM's buffer so that they
+# arrive with the FIFO's clock pin, once the SRAMs' taps and stages are final. Hung on the FIFO's buffer,
+# directly or through a buffer, they would lie at the end of a leaf wire of some 35 um from the FIFO's
+# clock pins to the deskew logic: directly, that wire breaks the clock slew limit at TT; through a
+# buffer, it makes them the latest clk_core registers by the buffer's delay. Fed from the net that feeds
+# the FIFO's buffer, the new buffer's wire would slow that tree net and every sink below it. A register
+# that feeds several FIFOs goes with the last of them.
+proc clock_schedule::tap_index {label buffer pins goal taps} {
+  variable index_reach
+  set input [$buffer findITerm A]
+  set delay [expr {[offset $pins 0.0] - [arrival $input]}]
+  set target [expr {$goal - $delay}]
+  set candidates {}
+  foreach net $taps {
+    set nearest ""
+    foreach load [loads $net] {
+      set distance [distance $load $input]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $load
+        set nearest_distance $distance
+      }
+    }
+    if {$nearest ne "" && $nearest_distance <= $index_reach} {
+      set error [expr {abs([arrival $nearest] + 0.2 * $nearest_distance - $target)}]
+      lappend candidates [list $net [expr {$error + 0.2 * $nearest_distance}]]
+    }
+  }
+  set best [$input getNet]
+  set best_error [expr {abs([offset $pins $goal])}]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 2] {
+    if {$best_error <= 5.0} {
+      break
+    }
+    set net [[ord::get_db_block] findNet [[lindex $candidate 0] getName]]
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([offset $pins $goal])}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {[$input getNet] ne $best} {
+    $input disconnect
+    $input connect $best
+    estimate_parasitics -placement
+  }
+  puts [format "TAP %s on %s, %+.1f ps from the FIFO's clock pin" $label [$best getName] [offset $pins $goal]]
+}
+
+# The size of the read-index registers' buffer whose arrival at them lies nearest to the FIFO's clock pin
+proc clock_schedule::size_index {buffer pins goal} {
+  variable index_cells
+  set best_master [$buffer getMaster]
+  set best_error [expr {abs([offset $pins $goal])}]
+  foreach cell $index_cells {
+    set master [[ord::get_db] findMaster $cell]
+    if {$master eq "NULL"} {
+      error "no cell $cell"
+    }
+    $buffer swapMaster $master
+    estimate_parasitics -placement
+    set error [expr {abs([offset $pins $goal])}]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  $buffer swapMaster $best_master
+  estimate_parasitics -placement
+}
+
+set index_owner [dict create]
+foreach inst $srams {
+  if {[clock_schedule::is_bank_sram $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![regexp {^(raddr_in|ren_in)} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set flop [clock_schedule::launching_flop $iterm]
+    if {$flop ne ""} {
+      dict set index_owner [$flop getName] [list $inst $flop]
+    }
+  }
+}
+set index_groups [dict create]
+dict for {name entry} $index_owner {
+  lassign $entry inst flop
+  dict lappend index_groups [$inst getName] [$flop findITerm CLK]
+}
+dict for {fifo_name pins} $index_groups {
+  set rclk [[$block findInst $fifo_name] findITerm rclk]
+  set anchor [[lindex $pins 0] getNet]
+  foreach pin $pins {
+    if {[$pin getNet] ne $anchor} {
+      $pin disconnect
+      $pin connect $anchor
+    }
+  }
+  estimate_parasitics -placement
+  set buffer [clock_schedule::buffer_group $pins [clock_schedule::centroid $pins] clk_sched_index]
+  estimate_parasitics -placement
+  set label "$fifo_name read-address registers"
+  clock_schedule::tap_index $label $buffer $pins [clock_schedule::arrival $rclk] $taps
+  set goal_offset [clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]]
+  if {[clock_schedule::offset $pins [clock_schedule::arrival $rclk]] < -$clock_schedule::tolerance} {
+    clock_schedule::trim $label [$buffer findITerm A] $pins $goal_offset
+  }
+  clock_schedule::size_index $buffer $pins [clock_schedule::arrival $rclk]
+  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
+    $fifo_name [llength $pins] [$buffer getName] [[$buffer getMaster] getName] \
+    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
+}
+
+# The SRAMs' later taps and stages and the read-index buffers load the tree above the result buffers, so
 # each result group that is now more than the tolerance from plan is trimmed once more, either way; a
 # late group that a level up leaves early by more than the tolerance then gets delay stages.
 dict for {bank pins} $banks {
