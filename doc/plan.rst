@@ -1028,12 +1028,15 @@ BUFx12 at the bank's centroid ahead of them all, so that no leaf wire of the
 schedule is long enough to break the clock slew limit. Delay stages (BUFx4, then
 BUFx2 for the last few picoseconds) go in front of a group's buffer, or an
 SRAM's, while it is more than 8 ps early, and a late group loses a stage or
-moves one level up the tree. The registers that drive a deskew FIFO's read
-address and read enable through buffers and inverters alone get a clock buffer
-of their own at their centroid, fed from the net that feeds the FIFO's buffer
-and sized (BUFx4 to BUFx12) so that they arrive as near as can be to the FIFO's
-clock, because the FIFO needs 50 ps of hold and those registers sat on a leaf
-that arrived 37 ps before the FIFO's clock on R9. The SDC is then read again
+moves one level up the tree, and gets delay stages if that leaves it early.
+The registers that drive a deskew FIFO's read address and read enable through
+buffers and inverters alone get a clock buffer of their own at their centroid,
+tapped within 60 um, staged and sized (BUFx2 to BUFx12) like an SRAM's buffer so
+that they arrive with the FIFO's clock pin, because the FIFO needs 50 ps of
+hold and those registers sat on a leaf that arrived 37 ps before the FIFO's
+clock on R9. A last pass taps again any SRAM that the later steps have moved
+more than 8 ps from its plan, and then any read-index buffer whose registers
+no longer follow their FIFO within 5 ps. The SDC is then read again
 with ``::clock_tree_built`` set, so that the port budgets count from the built tree,
 and timing is repaired at SS. From global routing on, repair sees SS and FF
 together, with 5 ps of setup margin, 15 ps of hold margin and 15% of slew
