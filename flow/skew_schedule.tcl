@@ -657,45 +657,77 @@ dict for {bank pins} $banks {
   }
 }
 
-# Last pass over the SRAMs and the read-index registers
-# The read-index buffers and the last pass over the result groups load the tree above the SRAMs' taps,
-# and can move an SRAM some 15 ps from where its tap put it. Any SRAM more than 8 ps from its plan
-# therefore loses its delay stages and is tapped again, and staged if still early; then any FIFO's
-# read-index registers more than 5 ps from their FIFO's clock pin are tapped, staged and sized again.
-set mean [clock_schedule::mean_unscheduled]
-foreach inst $srams {
-  set rclk [$inst findITerm rclk]
-  set offset [expr {[clock_schedule::is_bank_sram $inst] ? $clock_schedule::sram_offset : 0.0}]
-  if {abs([clock_schedule::arrival $rclk] - $mean - $offset) <= 8.0} {
-    continue
+# Last passes over the SRAMs, the read-index registers and the result groups
+# Each step above moves the sinks of the others: a buffer input and its wire on a tree net slow every
+# sink below that net by up to some 15 ps. So, in up to three rounds, any SRAM more than 8 ps from its
+# plan loses its delay stages and is tapped again, and staged if still early; any FIFO's read-index
+# registers more than 5 ps from their FIFO's clock pin are tapped, staged and sized again; and any result
+# group more than the tolerance from plan is trimmed either way, as above. The rounds end when one
+# changes nothing.
+proc clock_schedule::last_result_pass {banks} {
+  variable tolerance
+  set changed 0
+  dict for {bank pins} $banks {
+    set aim [result_aim $bank]
+    set error [expr {[offset $pins [mean_unscheduled]] - $aim}]
+    set buffer [group_head $pins]
+    if {$error > $tolerance} {
+      untrim "$bank results (last pass)" [$buffer findITerm A] $pins $aim
+      set error [expr {[offset $pins [mean_unscheduled]] - $aim}]
+      incr changed
+    }
+    if {$error < -$tolerance} {
+      trim "$bank results (last pass)" [$buffer findITerm A] $pins $aim
+      incr changed
+    }
   }
-  set input [[[clock_schedule::driver [$rclk getNet]] getInst] findITerm A]
-  clock_schedule::remove_stages $input
-  estimate_parasitics -placement
-  clock_schedule::tap_sram $inst $mean $taps
-  if {[clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]] - $offset < -$clock_schedule::tolerance} {
-    clock_schedule::trim "[$inst getName] (last pass)" $input [list $rclk] $offset
-  }
-  set mean [clock_schedule::mean_unscheduled]
+  return $changed
 }
-dict for {fifo_name pins} $index_groups {
-  set rclk [[$block findInst $fifo_name] findITerm rclk]
-  if {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]]) <= 5.0} {
-    continue
+
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  set mean [clock_schedule::mean_unscheduled]
+  foreach inst $srams {
+    set rclk [$inst findITerm rclk]
+    set offset [expr {[clock_schedule::is_bank_sram $inst] ? $clock_schedule::sram_offset : 0.0}]
+    if {abs([clock_schedule::arrival $rclk] - $mean - $offset) <= 8.0} {
+      continue
+    }
+    set input [[[clock_schedule::driver [$rclk getNet]] getInst] findITerm A]
+    clock_schedule::remove_stages $input
+    estimate_parasitics -placement
+    clock_schedule::tap_sram $inst $mean $taps
+    if {[clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]] - $offset < -$clock_schedule::tolerance} {
+      clock_schedule::trim "[$inst getName] (last pass)" $input [list $rclk] $offset
+    }
+    set mean [clock_schedule::mean_unscheduled]
+    incr changed
   }
-  set buffer [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
-  set label "$fifo_name read-address registers (last pass)"
-  clock_schedule::remove_stages [$buffer findITerm A]
-  estimate_parasitics -placement
-  clock_schedule::tap_index $label $buffer $pins [clock_schedule::arrival $rclk] $taps
-  set goal_offset [clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]]
-  if {[clock_schedule::offset $pins [clock_schedule::arrival $rclk]] < -$clock_schedule::tolerance} {
-    clock_schedule::trim $label [$buffer findITerm A] $pins $goal_offset
+  dict for {fifo_name pins} $index_groups {
+    set rclk [[$block findInst $fifo_name] findITerm rclk]
+    if {abs([clock_schedule::offset $pins [clock_schedule::arrival $rclk]]) <= 5.0} {
+      continue
+    }
+    set buffer [[clock_schedule::driver [[lindex $pins 0] getNet]] getInst]
+    set label "$fifo_name read-address registers (last pass)"
+    clock_schedule::remove_stages [$buffer findITerm A]
+    estimate_parasitics -placement
+    clock_schedule::tap_index $label $buffer $pins [clock_schedule::arrival $rclk] $taps
+    set goal_offset [clock_schedule::offset [list $rclk] [clock_schedule::mean_unscheduled]]
+    if {[clock_schedule::offset $pins [clock_schedule::arrival $rclk]] < -$clock_schedule::tolerance} {
+      clock_schedule::trim $label [$buffer findITerm A] $pins $goal_offset
+    }
+    clock_schedule::size_index $buffer $pins [clock_schedule::arrival $rclk]
+    puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
+      $fifo_name [llength $pins] [$buffer getName] [[$buffer getMaster] getName] \
+      [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
+    incr changed
   }
-  clock_schedule::size_index $buffer $pins [clock_schedule::arrival $rclk]
-  puts [format "deskew read-address registers of %s: %d on %s (%s), %+.1f ps from the FIFO's clock pin" \
-    $fifo_name [llength $pins] [$buffer getName] [[$buffer getMaster] getName] \
-    [clock_schedule::offset $pins [clock_schedule::arrival $rclk]]]
+  incr changed [clock_schedule::last_result_pass $banks]
+  puts "last pass, round $round: $changed changes"
+  if {$changed == 0} {
+    break
+  }
 }
 
 # Schedule as built
