@@ -225,3 +225,15 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 0 (router)
      - 7,716 hold buffers, 562.5 um2
      - R19: the current RTL laid out, release 1.4
+   * - R20
+     - the current RTL; flow at 9b33668 (in progress)
+     - release run with the schedule's mends: synthesis to placement at ac9e23f, then the stitch and
+       the tree stage again at each schedule commit up to 9b33668 in the same clone; tree stage in
+       progress
+     - 125,147 after synthesis (as R19); 19,315 scan flops
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - not yet
+     - R20: the current RTL laid out again, with the schedule's mends

@@ -22,7 +22,9 @@ The layout of the current RTL (release 1.4, run R19, run record "R19: the curren
 1.4") misses two limits and one check of its views, which signoff/pending lists: the clock slew at TT
 (85.7 ps against 60 at deskew.read_index[6], 21 of 19,319 clock pins over), the offsets of three result
 groups (up to 4.0 ps outside their plan), and the models' arcs for scan_in[0]. Release 1.3 (commit 4ff903f, run R15) is the last layout with SIGNOFF PASS, and
-it has the faults that the current RTL mends.
+it has the faults that the current RTL mends. The flow now carries a mend for each of the three misses,
+and the layout that they make, run R20 (run record "R20: the current RTL laid out again, with the
+schedule's mends"), is being built: it is not yet routed or signed off, so no figure below is its.
 
 ## Targets and results
 
@@ -89,7 +91,8 @@ with its standard library.
 | `make cases` | regenerates tests/cases/ from the model |
 | `make faults` | each patch in tests/faults/ applied to a copy of the RTL, bench and cases, the bench built in Verilator and the patch's runs played; passes when every fault ends BENCH FAIL |
 | `make synth`, `floorplan`, `gplace`, `place` | the flow to global or detailed placement, stage by stage, into build/flow/ |
-| `make scan-stitch`, `cts`, `grt`, `route` | scan stitching, clock tree with the offset schedule, global routing with hold repaired in rounds (flow/grt.tcl), detailed routing with fill |
+| `make scan-stitch`, `cts`, `grt`, `route` | scan stitching with the scan port check (flow/check_scan_ports.tcl), clock tree with the offset schedule, global routing with hold repaired in rounds (flow/grt.tcl), detailed routing with fill |
+| `make cts-slew`, `route-slew` | the clock slew of every clock pin at TT (flow/clock_slew.tcl), on the tree stage's wire estimate before global routing and on the routing's extraction before the trim; the flow stops on a pin over 60 ps |
 | `make trim` | the clock trim on the routed database: each scheduled group measured at SS and FF on the routing's extraction, and threshold-voltage swaps on the buffers that clock one group alone, with hold at its sinks kept at the hold margin |
 | `make eco`, `final` | the ECO on the trimmed database (setup by threshold-voltage swaps against the routing's extracted parasitics, which keep every wire), then the final report, netlist and GDS |
 | `make eco-cells` | the ECO with new cells (hold buffers) and a routing session for the touched nets, outside the main chain |
@@ -105,10 +108,10 @@ with its standard library.
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 the deliberate faults, and beside them the flow to global placement, the floorplan check and
 `signoff run --early` (7 steps).
-A dry run in a fresh clone with an empty HOME passed 7 of 7 in 39.5 minutes at 0763d81, with the machine
-to itself: the function lane took 17 minutes, and the flow lane the rest (synthesis 12.8, floorplan 3.7,
-global placement 15.5 at 218% CPU, the early sign-off 5.5). The dry run at e6b2f0c, in an earlier session,
-took 19.9 minutes in all; the run records list it and the ones before.
+A dry run in a fresh clone with an empty HOME passed 7 of 7 in 28.1 minutes at dd59706, beside two clock
+tree runs; the commits after it change the clock tree schedule, which CI does not run, and documents.
+The dry run at 0763d81 took 39.5 minutes with the machine to itself, and the one at e6b2f0c 19.9; the
+run records list them and the ones before.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
 changed script reruns its stage and those after it. `make signoff` runs every stage at eight threads
 (THREADS and FLOW_THREADS), the count of the release runs, so it rebuilds the released layout as
@@ -143,13 +146,29 @@ flow/eco_netlist.py with tests/eco/) and its patches (eco/) stay in the tree out
 CI, because its change is in the RTL. They run at commit f2620a7, where `make eco1-bench`,
 `eco-selftest` and `eco1` exist. The patches do not apply to the current RTL.
 
+The flow's mends for release 1.4's misses, which R20 lays out:
+- The stitch takes the domains in the fixed order clk_ref, clk_fab, clk_core, so chain 0 starts in
+  clk_ref as the functional SDC's budget for scan_in[0] says, and a check after the stitch
+  (flow/check_scan_ports.tcl) fails where a scan port's budget names another domain than its chain's
+  end; it fails on R19's stitch and passes on R20's.
+- The offset schedule splits each result group into leaves of at most 16 registers within 20 um under
+  one head buffer, and gives the deskew read-index registers a tapped buffer of their own in place of
+  the end of their FIFO's leaf wire; last passes in rounds bring SRAMs, read-index registers and result
+  groups back to plan.
+- The flow measures every clock pin's slew at TT after the tree (wire estimate) and after routing
+  (extraction), and stops on a pin over 60 ps. On R19's tree the estimate read 80.1 ps at
+  deskew.read_index[6], where sign-off read 85.7 on the routed layout, but only 37.6 ps at the error
+  bank's result registers, where sign-off read 73.4: only the routed check sees that kind.
+
 Open:
 - Release 1.4's clock slew at TT: 85.7 ps against 60 at deskew.read_index[6] (21 pins over), behind
-  lane 0's FIFO clock buffer; its cause beyond that branch was not probed.
+  lane 0's FIFO clock buffer and the error bank's result-group buffer. R20 is to show whether the mends
+  meet the limit.
 - Release 1.4's offsets: g_lane_bank[0].set_bank 0.4 ps early at SS, error_bank 4.0 ps and
-  g_flow_bank[1] 1.7 ps late at FF, against the plan's 15 ps.
+  g_flow_bank[1] 1.7 ps late at FF, against the plan's 15 ps. R20 is to show whether the schedule's
+  mends meet the plan on sign-off's parasitics.
 - Release 1.4's views: no model arc for scan_in[0], since chain 0 starts in clk_fab and the functional
-  SDC bounds scan_in[0] against clk_ref.
+  SDC bounds scan_in[0] against clk_ref. R20's chain 0 starts in clk_ref; its views are not yet built.
 - A lane that locks within the TS2 run of training has no TS2 start, so alignment waits for the first
   SKIP after training and the packets before it are not counted.
 - A snapshot during a storm that moves more than 14 of bank 13's counters can overflow its queue and
