@@ -10,11 +10,15 @@ export PRE_CTS_TCL           = $(FLOW_DIR)/cts.tcl
 export CTS_BUF_LIST          = BUFx12_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
-# The mux and the top six buffer levels under it are taken to SLVT after the tree is built (cts.tcl).
-# The register tree's sinks all lie below them, so its insertion drops by some 55 ps at SS with no offset
-# moved, while the levels below, where the schedule works, stay LVT. Six levels also reach the delay
-# buffers above the aligners' clock gates, which the rebalancing then trims.
-export CTS_TOP_SLVT_LEVELS = 6
+# The mux and the top seven buffer levels under it (182 buffers) are taken to SLVT after the tree is
+# built (cts.tcl), before the schedule measures anything. The register tree's sinks all lie below them,
+# so their insertion drops with no offset moved, while the leaf levels stay LVT; the schedule then taps
+# the SRAMs and result groups against the faster tree. The levels also reach the delay buffers above the
+# aligners' clock gates, which the rebalancing then trims. With six levels, the tree stage of the current
+# schedule put the latest unscheduled register at 379.7 ps at SS on the wire estimate (skew 63.8 ps);
+# with seven, 354.1 ps (skew 39.9 ps), against the insertion limit of 350 ps that sign-off's parasitics
+# judge (R19's tree read 373.0 on the estimate and 342.2 at sign-off).
+export CTS_TOP_SLVT_LEVELS = 7
 
 # The clock muxes gate each clock ahead of its reference pin, so OpenSTA's metric reports never end.
 export SKIP_REPORT_METRICS = 1
