@@ -655,10 +655,13 @@ of its own. Port registers carry no offset.
 
 A register behind the clk_core tree passes the mux and eight or nine buffer
 levels, and at LVT the latest one arrived about 366 ps after the clock pin at SS
-(R15), over the 350 ps limit. After the tree is built, the top six buffer levels
-under the mux are taken to SLVT, and the latest one then arrives at 342.2 ps on
-sign-off's parasitics (release 1.4, run R19). Every register of the register tree lies below
-them, so those arrivals move alike and no offset changes. The tree builder also
+(R15), over the 350 ps limit. After the tree is built, and before the schedule
+measures anything, the top seven buffer levels under the mux (182 buffers) are
+taken to SLVT. With six levels the latest one arrived at 342.2 ps on sign-off's
+parasitics (release 1.4, run R19), and the current schedule put it at 379.7 ps
+on the tree stage's wire estimate, where R19's tree had read 373.0; with seven,
+the estimate reads 354.1 ps. Every register of the register tree lies below
+them, so those arrivals move alike and the schedule taps against them. The tree builder also
 balances the eight aligner clock gates against the register tree with delay
 buffers, and it left one lane's gated registers 35 ps late. A delay buffer is
 taken out when every gated branch below it still arrives more than half its

@@ -138,8 +138,9 @@ models' missing scan_in[0] arcs. Each miss stands in signoff/pending with its fi
 
 clk_core insertion is judged at the latest unscheduled register at SS (`make targets`), as the
 specification states it: release 1.4 meets it at 342.2 ps (deskew.read_index[6], limit 350), where
-release 1.3 missed it (about 366 ps). The clock tree takes the mux and the top six buffer levels to
-SLVT and rebalances the aligners' gated branches.
+release 1.3 missed it (about 366 ps). Release 1.4's clock tree took the mux and the top six buffer levels
+to SLVT; the flow now takes seven, for margin (on the tree stage's wire estimate, 354.1 ps against
+379.7 with six levels and the current schedule), and rebalances the aligners' gated branches.
 
 ECO 1's level `adige_lmon_eco1`, its stage (flow/eco1.mk, flow/eco1.tcl, flow/eco1_timing.tcl,
 flow/eco_netlist.py with tests/eco/) and its patches (eco/) stay in the tree outside `make signoff` and
