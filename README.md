@@ -108,8 +108,8 @@ with its standard library.
 `.ci/run` runs `make ci`: the model self-test, the cases check, the bench with coverage and mutants,
 the deliberate faults, and beside them the flow to global placement, the floorplan check and
 `signoff run --early` (7 steps).
-A dry run in a fresh clone with an empty HOME passed 7 of 7 in 28.1 minutes at dd59706, beside two clock
-tree runs; the commits after it change the clock tree schedule, which CI does not run, and documents.
+A dry run in a fresh clone with an empty HOME passed 7 of 7 in 25.1 minutes at 9d69a21, beside two clock
+tree runs; the commits after it change documents only.
 The dry run at 0763d81 took 39.5 minutes with the machine to itself, and the one at e6b2f0c 19.9; the
 run records list them and the ones before.
 The flow's stages wait on content stamps of their inputs, so a fresh checkout reuses nothing and a
