@@ -74,10 +74,14 @@ equal to R19's) and the new stitch, with the tree stage's wire estimate at SS:
      - +40.1 to +69.0: the last pass's SRAM re-taps moved lane bank 0's two groups 15 to 20 ps early
      - -1.2 to +2.6 ps
      - -4.2 to +7.0
+   * - 506820a with seven tree levels at SLVT (main build, uncommitted config, the trial for 9d69a21)
+     - +54.4 to +70.9, spreads up to 5.0
+     - -2.1 to +3.9 ps
+     - +0.7 to +4.2
 
 The synthesis and placement are R19's (1_synth af3dd08b3f62471f1c56, 3_5_place_dp
-24c1bd8ba07bdf4227fd in the flow's log lines). The first three rows' trials ran in the main build, the
-fourth and fifth in the release clone, whose tree stage was stopped and started again at each commit;
+24c1bd8ba07bdf4227fd in the flow's log lines). The trials of R19's schedule, ac9e23f, dd59706 and the
+last row ran in the main build or a work tree, those of fe5f3b7 and 506820a in the release clone, whose tree stage was stopped and started again at each commit;
 the stamps kept its synthesis and placement, and the stitch ran again on each new stamp with the same
 result. At 9b33668 the last passes repeat in rounds until a round changes nothing.
 
@@ -88,3 +92,41 @@ on the same database put the latest unscheduled register at 379.7 ps at SS
 (g_lane[0].lane.entry_word[507]), where R19's tree read 373.0 (at deskew.read_index[6]; sign-off then
 read 342.2 against the limit of 350): lane 1's FIFO buffer, tapped on that register's level-5 tree net,
 slowed the net. At 506820a the last pass moved that FIFO to another net.
+
+With seven levels at SLVT, ``flow/clock_report.tcl`` on the repaired tree of that last trial put the
+latest unscheduled register at 354.1 ps at SS (g_lane[1].lane.entry_word[495]), skew 39.9 ps, mean
+334.5 ps, and ``make cts-slew`` read 51.4 ps at worst at TT (lane 3's 64b/66b clock gate), 34.9 ps at the
+SRAM clock pins, 16.8 ps at the read-index registers and 14.8 ps at the result registers. 9d69a21 takes
+seven levels (182 buffers at SLVT, 54 with six).
+
+The run
+-------
+
+The release clone's ``make signoff`` was started at ac9e23f at 14:53 on an empty build folder and
+stopped in its tree stage; it was started again at fe5f3b7, dd59706, 506820a and 9b33668, each stopped
+in the tree stage when a trial showed a fault or, for 9b33668, a tree with more margin, and started
+again at 9d69a21 at 18:16. Each start reused the stages whose stamped inputs had not
+changed: synthesis to placement once built, the stitch again for e652ac2's SDC comment. At this record's
+commit the tree stage of 9d69a21 had finished and global routing had started (19:20).
+
+The tree stage of 9d69a21
+-------------------------
+
+The database (4_1_cts c040696de514f1922ed0 in the flow's log line) took 58 minutes. The last passes ran
+three rounds (7, 4 and 4 changes; rounds 2 and 3 counted groups that an untrim tried and could not move).
+On the tree stage's wire estimate, ``flow/clock_report.tcl`` reads:
+
+- SS: latest unscheduled register 354.1 ps (g_lane[1].lane.entry_word[495]), skew 39.9 ps, mean
+  334.5 ps; every SRAM within plan (-64.4 to +5.9 ps), every result group within +54.5 to +70.5 ps
+  (plan +60 +-15).
+- FF: insertion 226.1 ps, skew 39.4 ps; every SRAM and result group within plan, the groups at +34.8 to
+  +47.1 ps (plan +33 +-15), the latest being g_lane_bank[2].set_bank at 0.9 ps inside the window.
+- ``make cts-slew`` (TT, estimate): CLOCK SLEW PASS, worst 51.4 ps at lane 3's 64b/66b clock gate;
+  34.9 ps at the SRAM clock pins, 16.8 ps at the read-index registers, 14.8 ps at the result
+  registers.
+
+Insertion and offsets are judged on sign-off's parasitics, which R19's tree moved by -30.8 ps at its
+latest register; the clock trim after routing re-centres any group more than 7.5 ps from plan.
+
+Still to run: global routing, detailed routing, ``make route-slew`` on the routing's extraction, the
+trim, the ECO, the final stage, sign-off and the project's checks.

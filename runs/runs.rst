@@ -226,10 +226,11 @@ of R7 to R9 the parasitics that sign-off extracted. Hold is at SS and FF where b
      - 7,716 hold buffers, 562.5 um2
      - R19: the current RTL laid out, release 1.4
    * - R20
-     - the current RTL; flow at 9b33668 (in progress)
+     - the current RTL; flow at 9d69a21 (in progress)
      - release run with the schedule's mends: synthesis to placement at ac9e23f, then the stitch and
-       the tree stage again at each schedule commit up to 9b33668 in the same clone; tree stage in
-       progress
+       the tree stage again at each schedule commit up to 9d69a21 in the same clone; tree stage done
+       (tree-stage estimate: insertion 354.1 ps, skew 39.9 ps at SS, every offset in plan, clock slew
+       51.4 ps at TT), global routing started
      - 125,147 after synthesis (as R19); 19,315 scan flops
      - not yet
      - not yet

@@ -24,7 +24,8 @@ The layout of the current RTL (release 1.4, run R19, run record "R19: the curren
 groups (up to 4.0 ps outside their plan), and the models' arcs for scan_in[0]. Release 1.3 (commit 4ff903f, run R15) is the last layout with SIGNOFF PASS, and
 it has the faults that the current RTL mends. The flow now carries a mend for each of the three misses,
 and the layout that they make, run R20 (run record "R20: the current RTL laid out again, with the
-schedule's mends"), is being built: it is not yet routed or signed off, so no figure below is its.
+schedule's mends"), is being built: its tree stage is done at 9d69a21 and it is not yet routed or signed
+off, so no figure below is its.
 
 ## Targets and results
 
